@@ -1,0 +1,461 @@
+Pahrump-warp specification
+==========================
+
+Pahrump-warp is the mesh-warp engine of a 1080p projector geometry-correction
+chip. It reads a tiled 1920x1080 source frame over a 64-bit AXI4 read master,
+resamples it through a 63x37 control-point mesh with Catmull-Rom interpolation
+and a bilinear filter, and writes the warped frame as a 32-bit AXI4-Stream.
+At 110 MHz and 0.95 pixels a cycle a frame takes 19.8 ms, so the block keeps up
+with 50 Hz. A 115 MHz revision of the same netlist follows by timing ECO.
+
+The block is flat, in IHP SG13G2, with seven SRAM macros and about 32,000
+standard cells. Ports, registers, protocols and resets are specified in
+:doc:`interface`. This document covers what happens inside.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   reg port -> reg_bridge =CDC=> reg_file -> mesh_encoder -> code stores 0/1
+                                                                  |
+   frame_start -> frame_sequencer     mesh_decoder <--------------+
+                        |                  |
+                        v                  v
+                 patch_evaluator <---- row buffer (five control-point rows)
+                        | source coordinates, one a cycle; line spans ahead
+                        v
+   AXI4 read <---- tile_cache (tags, prefetch, miss and replay, 4 banks)
+                        | 2x2 window and 6-bit weights
+                        v
+                 bilinear_filter -> stream_out -> AXI4-Stream
+
+================== ========================================================
+Unit               Job
+================== ========================================================
+``reg_bridge``     Four-phase register handshake across ``reg_clk``/``clk``
+``reg_file``       Control, status, flags, source base, mesh upload window,
+                   counters
+``frame_sequencer`` Frame acceptance, upload grant, cache flush, frame end
+``mesh_encoder``   Codes uploaded points into the code stores
+``mesh_decoder``   Decodes one code a cycle into the row buffer
+``patch_evaluator`` Catmull-Rom blend and forward differences; line spans
+                   for the prefetcher two blocks ahead
+``tile_cache``     Slot table, prefetch, miss and replay, AXI read master,
+                   fill queues, bank crossbar
+``bilinear_filter`` 2x2 window, 6-bit weights, 10-bit RGB
+``stream_out``     Skid buffer and framing on the AXI4-Stream
+================== ========================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_bank``,
+``sram_code``, ``sram_rowbuf``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. Every SRAM wrapper registers the macro output in a capture
+register with no logic in between, so read data is usable two cycles after the
+read is issued. ``rtl/pahrump_warp.sv`` gives the unit interfaces.
+
+Memories
+--------
+
+============ ===================================== ======= ====================
+Instance     Macro                                 Count   Use
+============ ===================================== ======= ====================
+``u_bank*``  RM_IHPSG13_1P_512x64_c2_bm_bist       4       tile cache banks
+``u_code*``  RM_IHPSG13_1P_512x32_c2_bm_bist       2       mesh code stores
+``u_rowbuf`` RM_IHPSG13_2P_512x32_c2_bm_bist       1       row buffer
+============ ===================================== ======= ====================
+
+BIST inputs are tied off and the delay selects (``A_DLY``, ``B_DLY``) are tied
+to 1. A macro read is enabled only when the port does not write, so a write
+leaves the last read word on the macro output.
+
+Output frame and pixel order
+----------------------------
+
+The output frame is 1920x1080 pixels, cut into 32x32 patches (60 across, 34
+down) and each patch into four 32x8 blocks. Blocks go out patch by patch: for
+each patch row ``py`` = 0 to 33, patches ``px`` = 0 to 59 left to right, and
+the blocks of a patch top to bottom. Output lines 1080 to 1087 do not exist,
+so patches of row 33 have three blocks, and a frame has 8,100 blocks
+(2,073,600 pixels). Within a block, pixels go row by row, left to right.
+
+Pixel ``k`` (0 to 31) of block row ``r`` (0 to 7) in block ``b`` of patch
+(``px``, ``py``) is output pixel (X, Y) = (32 px + k, 32 py + 8 b + r).
+
+The line number of a block row is ``8 n + r``, where ``n`` counts blocks from
+0 at the start of the frame. The cache uses it to tell how far the stream has
+gone.
+
+Control-point mesh
+------------------
+
+The mesh has 63x37 points. Point (i, j), with i = 0 to 62 and j = 0 to 36,
+belongs to output position ((i - 1) 32, (j - 1) 32), so there is one ring of
+points outside the frame on every side. Each point is one 32-bit register word
+``{y[15:0], x[15:0]}`` holding the source position in signed 12.4 format
+(1/16 pixel, -2048.0 to +2047.9375).
+
+Upload
+~~~~~~
+
+The host uploads a mesh as 2,331 writes to ``MESH_DATA``, row by row
+(j = 0 to 36) and in each row i = 0 to 62. The upload must first be granted
+(:doc:`interface`, frame control). The encoder codes each row as soon as its
+predictors are present and commits the mesh after the last point.
+
+Coding
+~~~~~~
+
+Each component (y and x) is coded separately, y first, with the same rule.
+For a component let ``p(i, j)`` be the uploaded value and ``n(i, j)`` its
+nominal value, ``(i - 1) 512`` for x and ``(j - 1) 512`` for y (in 1/16
+pixel). The displacement is ``d = p - n``.
+
+Even points (i = 0, 2, ..., 62) are coded from the row above. With
+``D(i, j) = d(i, j) - d(i, j - 1)`` and ``d(i, -1) = 0``:
+
+* point 0 is coded as ``D(0, j)``,
+* every other even point as ``D(i, j) - D(i - 2, j)``.
+
+Under keystone the delta from the row above changes smoothly along a row, so
+the second difference stays small. A plain first-order delta would overflow
+the store at about 17% keystone.
+
+Odd points are coded as ``p(i, j) - P(i, j)``, a residual against a prediction
+from the even points of their own row:
+
+* ``P(1, j) = (p(0, j) + p(2, j) + 1) >> 1`` and likewise
+  ``P(61, j)`` from points 60 and 62,
+* otherwise the cubic midpoint
+  ``P(i, j) = (-p(i-3) + 9 p(i-1) + 9 p(i+1) - p(i+3) + 8) >> 4``.
+
+Shifts are arithmetic (floor). Codes are sent in the order
+E0 E2 E4 O1 E6 O3 E8 O5 ... E62 O59 O61 within a row, two codes (y, x) a
+point, so 126 codes a row and 4,662 a mesh. Both encoder and decoder then need
+only the last four even points of the row and the row above.
+
+A value ``v`` is written in signed Exp-Golomb: ``m = 2v - 1`` for ``v > 0``
+and ``m = -2v`` otherwise, then ``L`` zeros, where ``L = floor(log2(m + 1))``,
+followed by the ``L + 1`` bits of ``m + 1``, most significant first. Values
+here need at most 19 bits, so a code is at most 37 bits long.
+
+Code stores
+~~~~~~~~~~~
+
+The code stream is one sequence of 32-bit words. Word ``w`` lies in code store
+``w mod 2`` at address ``w >> 1``, and bit 31 of a word comes first in the
+stream. The two stores hold 1,024 words, or 32,768 bits, on average 7.0 bits a
+code. The last word is padded with zeros. The encoder counts the bits
+(``MESH_BITS``). A mesh of more than 32,768 bits does not fit: the encoder
+writes no word beyond the store, raises ``MESH_OVERFLOW`` at the end of the
+upload and leaves ``MESH_VALID`` low.
+
+During an upload the encoder keeps the row above in spare words of the row
+buffer (addresses 320 to 382), which is one reason an upload needs the engine
+idle.
+
+Decoding
+~~~~~~~~
+
+At the start of each frame the decoder decodes the mesh from bit 0, one code a
+cycle, and writes each point ``{y, x}`` (the uploaded values, restored
+exactly) to the row buffer at address ``64 (j mod 5) + i``. The window is 96
+bits (three words, one read from each store a cycle, read ahead), so every
+code of up to 37 bits can be taken at any bit position and across every word
+boundary. The leading-zero count, the shift and the bit-pointer update form a
+loop that cannot be pipelined. It must fit in one cycle at 115 MHz.
+
+The decoder needs ``d(i, j - 1)`` of the row above. It reads that row back
+from the row buffer through the shared read port, where the evaluator has
+priority. The decoder writes mesh row ``j`` only after the evaluator has
+released row ``j - 5`` (``row_release``), and reports the number of complete
+rows in ``rows_decoded``. Rows 0 to 4 are decoded before the first pixel.
+``DECODE_CYCLES`` records the cycles from the first code to the last code of
+row 3 (504 codes) of the latest frame, so one code a cycle reads as 504 plus
+the fixed start-up latency.
+
+Patch evaluation
+----------------
+
+Coordinates are carried in 1/64 pixel, signed, 20 bits. For output line Y of
+patch row ``py = Y >> 5`` let ``m = Y mod 32``. The Catmull-Rom weights, scaled
+by 65,536, are exact integers:
+
+* ``W0 = -m^3 + 64 m^2 - 1024 m``
+* ``W1 = 3 m^3 - 160 m^2 + 65536``
+* ``W2 = -3 m^3 + 128 m^2 + 1024 m``
+* ``W3 = m^3 - 32 m^2``
+
+For each of the four columns ``c = 0..3`` (mesh column ``i = px + c``) and each
+component, the vertical blend of mesh rows ``j = py .. py + 3`` is
+
+``V_c = (W0 p(i, py) + W1 p(i, py+1) + W2 p(i, py+2) + W3 p(i, py+3) + 8192) >> 14``
+
+which is in 1/64 pixel. Along the line, with
+
+* ``a3 = -V0 + 3 V1 - 3 V2 + V3``
+* ``a2 = 2 V0 - 5 V1 + 4 V2 - V3``
+* ``a1 = -V0 + V2``
+
+the horizontal Catmull-Rom curve scaled by 65,536 is the cubic
+``f(k) = a3 k^3 + 32 a2 k^2 + 1024 a1 k + 65536 V1``. It is stepped by
+forward differences, exact in integers:
+``f(0) = 65536 V1``, ``e1 = a3 + 32 a2 + 1024 a1``, ``e2 = 6 a3 + 64 a2``,
+``e3 = 6 a3``, and for each next pixel ``f += e1``, ``e1 += e2``,
+``e2 += e3``. The source coordinate of pixel ``k`` is
+``C(k) = (f(k) + 32768) >> 16`` in 1/64 pixel. Accumulators are 42 bits, which
+covers every mesh the format can carry.
+
+The evaluator gives one coordinate a cycle. A line's set-up (16 point reads
+and the blends) overlaps the previous line's 32 cycles.
+
+Line spans for the prefetcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The evaluator also sets up lines ahead of the stream and gives each line's
+span: the integer pixel bounding box ``[x0, x1] x [y0, y1]`` of its two patch
+corners ``V1`` and ``V2`` (integer part ``>> 6``), with ``x1`` and ``y1``
+one larger to cover the bilinear neighbour. Spans go out in line order, at
+most 16 lines (two blocks) ahead of the coordinate stream. The curve can bulge
+slightly past the corners, and the demand path covers that.
+
+The evaluator reads mesh rows ``py`` to ``py + 3`` for the stream and up to
+``py + 4`` for spans. Five rows fit the row buffer, so the decoder can write
+the next row while the evaluator works.
+
+Sampling and the tile cache
+---------------------------
+
+Source frame in memory
+~~~~~~~~~~~~~~~~~~~~~~
+
+The source frame is 1920x1080 pixels of one 32-bit word each,
+``{2'b00, R[9:0], G[9:0], B[9:0]}``, stored as 8x8 tiles of 256 bytes. Tile
+(tx, ty), with tx = 0 to 239 and ty = 0 to 134, starts at byte
+``SRC_BASE + 256 (240 ty + tx)`` and is row-major. A fill is one 32-beat INCR
+burst of 8 bytes. Beat ``k`` holds pixels ``2 (k mod 4)`` (bits 31:0) and
+``2 (k mod 4) + 1`` (bits 63:32) of tile row ``k div 4``.
+
+``SRC_BASE`` is latched when a frame is accepted, so a write during a frame
+takes effect at the next frame (double buffering).
+
+Window and zero border
+~~~~~~~~~~~~~~~~~~~~~~
+
+A coordinate (cx, cy) in 1/64 pixel gives ``X = cx >> 6``, ``fx = cx mod 64``,
+``Y = cy >> 6`` and ``fy = cy mod 64``. The window is the four source pixels
+(X, Y), (X+1, Y), (X, Y+1) and (X+1, Y+1). A pixel outside
+0 <= x <= 1919, 0 <= y <= 1079 reads as zero and is never fetched.
+
+Slots, tags and banks
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``S = TILE_SLOTS`` slots (64), tile (tx, ty) lives in slot
+``(tx + 12 ty) mod S``. Any five tile rows by twelve tile columns map to
+distinct slots, and a sixth tile row (tx, ty + 5) falls on (tx - 4, ty), a tile
+the stream has passed. The tag is ``{ty, tx >> log2 S}``. A 2x2 window touches
+at most four tiles, on slots s, s+1, s+12 and s+13, which are always distinct,
+so each pixel needs four tag reads.
+
+Pixel (x, y) of a resident tile lies in bank ``{y[0], x[1]}`` at word
+``{slot, y[2:1], x[2]}``, in the low half of the 64-bit word for even x. The
+four pixels of any 2x2 window lie in four different (bank, word) pairs, so one
+cycle reads them all. With fewer slots the upper word addresses are unused.
+
+Slot states and the miss path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is invalid, filling a tile, or holding a tile. Each request is checked
+against the four slot entries it needs. A request whose tiles are all present
+is a hit. Otherwise it is a demand miss: the request and every younger one in
+the pipeline are squashed, the missing tiles are fetched, and the request is
+re-issued from a replay buffer that holds the last 9 issued coordinates, once
+all its tiles are present. Replay waits on the tiles' present state, not on a
+fill event, so a tile evicted again before replay simply misses again.
+
+A demand miss at the head of the stream may always evict. For each missing
+tile, a slot that is invalid or holds another tile becomes filling and a burst
+is issued. A slot filling another tile is waited for, since its beats are on
+the way, and then evicted. Demand fills go ahead of prefetches.
+
+The prefetcher takes line spans, clips them to the source frame and walks
+their tiles. A tile that is present or filling is pinned to the span's line. A
+tile whose slot is filling another tile is skipped. A tile whose slot holds
+another tile is skipped if that slot is pinned to a line the stream has not
+yet finished, and otherwise evicted and fetched. A demand fill pins its slot
+to the head's line. So a prefetch never evicts a tile that a request between
+the stream and the prefetch point still needs, while a demand miss can, and
+younger requests that needed the evicted tile miss and refetch in their turn.
+On a compressed or rotated mesh two tiles of one line can share a slot. The
+stream then alternates fills but always moves on.
+
+At most four bursts are outstanding. Bursts return in order. Beat ``k`` of a
+burst goes to bank ``{k[2], k[0]}`` at word ``{slot, k[4:3], k[1]}`` through a
+queue of four entries for that bank. A queued beat is written in a cycle in
+which the pixel path does not read that bank. A tile is present once its last
+beat is written. ``m_axi_rready`` is low while the queue of the next beat's
+bank is full. The pixel pipeline stalls only when a queue is full.
+
+A bank whose capture register still holds the word a request wants is not read
+again. A write into the bank cancels that, because the held word could be the
+old contents of a refilled slot.
+
+A beat with an error response (``RRESP`` of SLVERR or DECERR) is written as
+zero pixels and raises the ``AXI_ERROR`` flag. The tile is then present as
+zeros until evicted.
+
+Frame start flush
+~~~~~~~~~~~~~~~~~
+
+When a frame is accepted, the cache lets outstanding bursts finish, then
+invalidates every slot, every pin and every held bank word before the frame's
+first lookup or prefetch. Tags hold only tile coordinates, so without this a
+mesh that stays within resident tiles would show the first frame's picture
+forever, and a changed ``SRC_BASE`` would tear the frame.
+
+Hit latency
+~~~~~~~~~~~
+
+From a coordinate accepted by the cache to the filtered pixel in the filter's
+output register takes 9 cycles on a hit, which is what the replay window is
+sized to.
+
+===== ======================== ===================================================
+Cycle Unit                     Work
+===== ======================== ===================================================
+1     tile_cache               coordinate register, window corners, tiles, slots
+2     tile_cache               four tag reads and compare, bank addresses to SRAM
+3     SRAM wrapper             macro access, capture register
+4     tile_cache               crossbar, zero border, window register
+5-8   bilinear_filter          horizontal products and sum, vertical products
+9     bilinear_filter          rounding, output register
+===== ======================== ===================================================
+
+The stream skid buffer follows the filter and is not part of this count.
+
+Bilinear filter
+---------------
+
+For each 10-bit channel, with window pixels ``s00`` (X, Y), ``s10``
+(X+1, Y), ``s01`` (X, Y+1) and ``s11`` (X+1, Y+1):
+
+* ``top = s00 (64 - fx) + s10 fx``
+* ``bottom = s01 (64 - fx) + s11 fx``
+* ``out = (top (64 - fy) + bottom fy + 2048) >> 12``
+
+The output pixel is ``{2'b00, R, G, B}``. The filter takes one pixel a cycle
+and stalls with the whole pixel pipeline.
+
+Stream output
+-------------
+
+``stream_out`` carries the pixel with ``m_axis_tuser`` set on the first pixel
+of a frame and ``m_axis_tlast`` on the last pixel of every block. A skid
+buffer decouples ``m_axis_tready`` from the pipeline's stall, which is
+registered. The frame ends when its last pixel is transferred.
+
+Frame control
+-------------
+
+A ``frame_start`` pulse is judged in the cycle it is high.
+
+1. While a frame is in progress it is an overrun: ``OVERRUN_COUNT`` counts it,
+   ``FRAME_OVERRUN`` is raised, and the frame in progress goes on.
+2. Otherwise, with ``ENABLE`` low it is ignored.
+3. Otherwise, while an upload is requested or granted, or no valid mesh is
+   present, the frame is skipped and ``SKIP_COUNT`` counts it.
+4. Otherwise the frame is accepted: ``SRC_BASE`` is latched, the cache is
+   flushed, and decoding and evaluation start.
+
+An upload request (``UPLOAD_REQ``) is granted when no frame is in progress. A
+frame accepted in the same cycle wins, and the grant follows at its end. The
+grant clears ``MESH_VALID`` and restarts the encoder. Output therefore stops
+during an upload, and resumes at the first ``frame_start`` after the commit.
+A frame takes 19.8 ms of each 20 ms, and an upload at least 0.3 ms, so an
+upload always costs at least one frame.
+
+Clocks, resets and modes
+------------------------
+
+======= ========= ============================== ============ ==========
+Mode    Clock     Period                         Setup unc.   Hold unc.
+======= ========= ============================== ============ ==========
+func    clk       9.0909 ns (8.6957 ns in ECO)   3%           50 ps
+func    reg_clk   20 ns, asynchronous to clk     0.6 ns       50 ps
+shift   both      40 ns                          1.2 ns       50 ps
+======= ========= ============================== ============ ==========
+
+Both resets are active low, asserted asynchronously and released through a
+``reset_sync`` in their own domain. With ``test_mode`` high the reset
+synchronizers are bypassed. Every register access crosses from ``reg_clk`` to
+``clk`` and back by a four-phase handshake with two-flop synchronizers, and
+each side takes the other side's reset through a two-flop synchronizer as
+data and uses it as a synchronous clear. :doc:`interface` gives the outcome of
+every reset and the minimum reset lengths.
+
+For scan, every flop becomes an ``sg13g2_sdfrbp``, in 8 chains on ``clk`` and
+one on ``reg_clk``, stitched by placement. No chain ends on a synchronizer's
+first stage. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
+``scan_en``. The scan ports exist in the RTL, with ``scan_out`` tied low until
+insertion.
+
+The design is flat, so flat timing across a hierarchy is not needed. A
+hardened level would bring a flat STA run of its own.
+
+Sizes and margins
+-----------------
+
+Core outline
+~~~~~~~~~~~~
+
+The macros take 4 x 150,102 + 2 x 79,720 + 150,650 = 910,498 um2. With the
+planned 620,000 um2 of standard cells after scan, 56% starting utilization
+gives 2.73 mm2, or about 1,885 x 1,450 um at 1.3:1. The floorplan script
+recomputes the outline from the first scan-inserted netlist. The die adds the
+power ring.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+===== ========================================================= =====
+Edge  Ports                                                     Pins
+===== ========================================================= =====
+North AXI4 read master                                          123
+East  AXI4-Stream                                               36
+West  register port, ``frame_start``, clocks and resets         80
+South ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      20
+===== ========================================================= =====
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The slow-corner clock-to-output of the macros is 6.38 to 6.73 ns for the
+single-port macros and 6.56 to 6.86 ns for the row buffer. With a 5% late
+derate the row buffer takes 7.21 ns. Against 9.0909 ns less 0.273 ns of
+uncertainty that leaves 1.61 ns for wire and the capture register's setup at
+110 MHz, and 1.23 ns at 115 MHz (8.696 less 0.261). That is why no logic sits
+between a macro output and its capture register, and why the capture
+registers are placed at the pins.
+
+Decoder loop
+~~~~~~~~~~~~
+
+At 115 MHz the period is 8.696 ns. Less 0.261 ns of uncertainty and divided by
+the 1.05 late derate, the loop's cells and wires get about 8.0 ns un-derated.
+The RTL is pipelined to that budget everywhere, so the 110 MHz database has
+about 0.4 ns of setup margin to give to the 115 MHz ECO.
+
+Fill bandwidth
+~~~~~~~~~~~~~~
+
+A 32x32 patch at unit scale touches 5x5 tiles, of which 20 are new along a
+patch row, or 640 beats for 1,024 pixels (0.63 beats a pixel). At a source
+step of 1.2, about 28 new tiles give 0.88 beats a pixel. One beat a cycle
+covers both, and four bursts of 32 beats in flight cover a 60-cycle first
+beat. The prefetcher runs two blocks (16 lines, 512 cycles) ahead, because
+block 0 of a patch at a steep keystone needs 10 to 15 new tiles back to back.
+
+Code store
+~~~~~~~~~~
+
+The reference model gives the bits each keystone needs (``model/``,
+``make -C model bits``). :doc:`mesh_bits` holds the generated table.
