@@ -135,8 +135,10 @@ only the last four even points of the row and the row above.
 
 A value ``v`` is written in signed Exp-Golomb: ``m = 2v - 1`` for ``v > 0``
 and ``m = -2v`` otherwise, then ``L`` zeros, where ``L = floor(log2(m + 1))``,
-followed by the ``L + 1`` bits of ``m + 1``, most significant first. Values
-here need at most 19 bits, so a code is at most 37 bits long.
+followed by the ``L + 1`` bits of ``m + 1``, most significant first. The
+nominal positions cancel in every second difference, so a value stays within
+plus or minus 131,070 and a code is at most 35 bits long. The decoder still
+takes codes of up to 37 bits, so a damaged stream cannot stall it.
 
 Code stores
 ~~~~~~~~~~~
