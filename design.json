@@ -13,7 +13,13 @@
     "rtl/mesh_encoder.sv",
     "rtl/mesh_decoder.sv",
     "rtl/rowbuf_arbiter.sv",
+    "rtl/patch_weights.sv",
+    "rtl/patch_blend.sv",
+    "rtl/patch_stepper.sv",
+    "rtl/patch_line_counter.sv",
     "rtl/patch_evaluator.sv",
+    "rtl/tile_cache_fill.sv",
+    "rtl/tile_cache_prefetch.sv",
     "rtl/tile_cache.sv",
     "rtl/bilinear_filter.sv",
     "rtl/stream_out.sv",

@@ -67,8 +67,8 @@ A typical access takes 6 to 8 ``reg_clk`` cycles, because the request and the
 acknowledge each cross two-flop synchronizers.
 
 The port never acknowledges while either side is in reset. A ``MESH_DATA``
-write may be held until the encoder takes the point, which is at most a few
-core cycles.
+write may be held until the encoder takes the point, at most 22 core cycles
+(the longest point program, at the end of a row).
 
 Registers
 ---------
