@@ -217,7 +217,9 @@ The evaluator also sets up lines ahead of the stream and gives each line's
 span: the integer pixel bounding box ``[x0, x1] x [y0, y1]`` of its two patch
 corners ``V1`` and ``V2`` (integer part ``>> 6``), with ``x1`` and ``y1``
 one larger to cover the bilinear neighbour. Spans go out in line order, at
-most 16 lines (two blocks) ahead of the coordinate stream. The curve can bulge
+most 16 lines (two blocks) ahead of the coordinate stream. A span whose line
+the stream has already passed is dropped, because a late span can only
+evict tiles the stream no longer needs and would hold back the row release. The curve can bulge
 slightly past the corners, and the demand path covers that.
 
 The evaluator reads mesh rows ``py`` to ``py + 3`` for the stream and up to
