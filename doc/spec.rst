@@ -285,18 +285,26 @@ The prefetcher takes line spans, clips them to the source frame and walks
 their tiles. A tile that is present or filling is pinned to the span's line. A
 tile whose slot is filling another tile is skipped. A tile whose slot holds
 another tile is skipped if that slot is pinned to a line the stream has not
-yet finished, and otherwise evicted and fetched. A demand fill pins its slot
+yet finished, or if a request between the tag check and the bank read uses
+that slot, and otherwise evicted and fetched. The stream's line, for pins,
+is that of the oldest request not yet past the tag check, so a request that
+has passed the check is protected only by the second rule. A prefetch that
+needs a burst waits while all four are in flight or a demand has one to
+issue. A demand fill pins its slot
 to the head's line. So a prefetch never evicts a tile that a request between
 the stream and the prefetch point still needs, while a demand miss can, and
 younger requests that needed the evicted tile miss and refetch in their turn.
 On a compressed or rotated mesh two tiles of one line can share a slot. The
-stream then alternates fills but always moves on.
+stream then alternates fills but always moves on, and a request misses at
+most twice before it hits. The Murphi models of :doc:`cache_models` check
+these rules and show why each is needed.
 
 At most four bursts are outstanding. Bursts return in order. Beat ``k`` of a
 burst goes to bank ``{k[2], k[0]}`` at word ``{slot, k[4:3], k[1]}`` through a
 queue of four entries for that bank. A queued beat is written in a cycle in
-which the pixel path does not read that bank. A tile is present once its last
-beat is written. ``m_axi_rready`` is low while the queue of the next beat's
+which the pixel path does not read that bank. A tile is present only once all
+32 of its beats are written. The last beat to arrive is not always the last
+written, since each bank's queue drains at its own pace. ``m_axi_rready`` is low while the queue of the next beat's
 bank is full. The pixel pipeline stalls only when a queue is full.
 
 A bank whose capture register still holds the word a request wants is not read
