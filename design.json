@@ -53,6 +53,9 @@
   "bench": {
     "top": "pahrump_warp_tb",
     "files": [
+      "tb/reg_driver.sv",
+      "tb/axi_memory_model.sv",
+      "tb/stream_checker.sv",
       "tb/pahrump_warp_tb.sv"
     ],
     "inc": [
@@ -62,8 +65,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=steep",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=rotzoom",
+      "+test=border",
+      "+test=axi_error",
+      "+test=codes",
+      "+test=mesh_control",
+      "+test=reset_handshake",
+      "+test=reset_handshake +period_ns=8.6957",
+      "+test=reset_traffic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -202,8 +202,10 @@ both together                   Both of the above.
 A register access that meets a reset ends in one of these ways:
 
 * ``rst_n`` during an access: the register side drops its request to the core
-  while the core is in reset. If the access was already acknowledged on the
-  port, it stays complete. Otherwise, once the core is out of reset, the
+  while the core is in reset, and ``reg_ack`` is held low from the moment
+  ``rst_n`` falls. If the access was already acknowledged on the port, it
+  stays complete, and ``reg_ack`` stays low until the host lowers
+  ``reg_req``. Otherwise, once the core is out of reset, the
   register side issues the still-held port access again, once, and
   acknowledges it. A write done before the reset is lost with the reset and
   then repeated, so after the acknowledge the write has taken effect exactly
@@ -232,5 +234,9 @@ fill beat and pixel read on one bank            the read goes first; the beat wa
                                                 bank's queue, and the pipeline stalls only
                                                 when that queue is full
 demand miss and prefetch for one slot           demand first
+mesh commit and a ``CTRL`` write in one cycle   the commit clears ``UPLOAD_REQ``
+a flag's event and its W1C clear in one cycle   the flag stays set
+grant withdrawn while a point waits             the point is dropped, the access is
+                                                acknowledged and ``MESH_REJECT`` raised
 register access and either reset                as in the reset table above
 =============================================== ===============================================

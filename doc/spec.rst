@@ -319,8 +319,9 @@ Frame start flush
 ~~~~~~~~~~~~~~~~~
 
 When a frame is accepted, the cache lets outstanding bursts finish, then
-invalidates every slot, every pin and every held bank word before the frame's
-first lookup or prefetch. Tags hold only tile coordinates, so without this a
+invalidates every slot and every held bank word before the frame's first
+lookup or prefetch. Pins are left as they are, since the pin of an invalid
+slot is never read and every fill writes a new one. Tags hold only tile coordinates, so without this a
 mesh that stays within resident tiles would show the first frame's picture
 forever, and a changed ``SRC_BASE`` would tear the frame.
 
