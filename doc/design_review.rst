@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers outside the design
+team, from the requirements and the plan alone. Each row below is a failing
+case they showed, with its severity, the fix that went into the
+specification, and the bench run, model check or flow run that covers it. A
+second review of the plan added rows R2-1 to R2-4. The column "Status" says
+whether the covering run has been run on the current RTL and what it gave.
+Bench runs are named by their ``+test=`` plusarg (:doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - With slot = (tx + 13 ty) mod 64, tile (x, ty + 5) shares a slot with
+       (x + 1, ty). At 15% keystone every patch boundary then waits for a
+       fill (0.59 pixels a cycle in the reviewers' model).
+     - high
+     - Slot = (tx + 12 ty) mod 64. Five tile rows by twelve columns are
+       distinct, and a sixth row aliases a tile four columns back, which the
+       stream has passed. A multiplier of 10 was also proposed and rejected,
+       since it aliases (x, ty + 1) with (x + 10, ty) inside the live set.
+     - bench ``steep`` (six tile rows per patch row), ``workload``
+     - not yet run
+   * - DR-2
+     - A 4:1 zoom-out rotated by 4.5 degrees puts two tiles of one line on
+       one slot. With "never evict a slot a queued request needs" the only
+       useful fill is forbidden and the frame never ends.
+     - high
+     - Only the prefetcher respects pins. A demand miss at the head may
+       always evict, younger requests refetch, and replay waits on the
+       tile's present state.
+     - Murphi ``slot_protocol`` and ``tag_pipeline``, bench ``rotzoom``
+     - not yet run
+   * - DR-3
+     - A core reset with four bursts outstanding leaves 128 beats owed, and
+       every later fill takes the data of the burst four earlier.
+     - high
+     - ``rst_n`` is also ARESETn of the read path, the interconnect is reset
+       with it, and the bench's memory model drops owed beats at reset.
+     - bench ``reset_core``, frame after a mid-burst reset checked pixel
+       for pixel
+     - not yet run
+   * - DR-4
+     - A read's acknowledge in the register-side synchronizer when
+       ``rst_n`` falls rises 15 ns into the core reset with reset data. With
+       ``reg_rst_n`` after the request crossed, reset held registers commit
+       a write of 0 to address 0.
+     - high
+     - Each side clears its handshake on either reset, the held address,
+       data and read data have no reset, and each reset's minimum length
+       (200 ns) covers the round trip.
+     - bench ``reset_core``, ``reset_reg``, ``reset_both``, each reset
+       asserted in every cycle of a transfer and an access right after it
+     - not yet run
+   * - DR-5
+     - A frame leaves 0.16 ms before the next ``frame_start`` and an upload
+       takes at least 0.29 ms. A frame start during an upload would decode
+       a half-written store.
+     - medium
+     - Output stops during an upload. A ``frame_start`` then counts as
+       skipped, and output resumes at the first one after the commit.
+     - bench ``control``
+     - not yet run
+   * - DR-6
+     - Plain deltas from the row above cost 12 to 13 bits an even code at
+       15% keystone, and the store overflows at 17%.
+     - medium
+     - Even points after the first code the change of their delta from the
+       row above along the row (13,490 bits at 15%, 16,584 at 30%).
+     - reference model bit table (:doc:`mesh_bits`), bench ``steep``
+     - not yet run
+   * - DR-7
+     - A one-block prefetch lead lands fills 30 to 40 cycles late at 25%
+       keystone (0.908 pixels a cycle). The fill budget of 0.63 beats a
+       pixel holds only at unit scale.
+     - medium
+     - The prefetcher runs two blocks (16 lines) ahead, and the budget is
+       0.88 beats a pixel at a source step of 1.2.
+     - bench ``workload`` (rate figure), ``steep``
+     - not yet run
+   * - DR-8
+     - A 64-bit decoder window sees only 33 bits of a code starting at bit
+       31, and a 35-bit code from a fold reads its sign wrong.
+     - medium
+     - A 96-bit window of three words, one read of each store a cycle.
+     - bench ``codes`` (codes of 35 to 37 bits at every bit offset), model
+       round trip of every case
+     - not yet run
+   * - DR-9
+     - With one word per store the window stalls at every word boundary
+       (about 0.82 codes a cycle). The loop was budgeted at the whole
+       period.
+     - medium
+     - The 96-bit window with the next word read ahead, and a loop budget of
+       8.0 ns un-derated.
+     - bench ``codes`` (``DECODE_CYCLES`` at most 504 + 16), placed
+       slow-corner timing of the loop
+     - not yet run
+   * - R2-1
+     - ``SRC_BASE`` written during frame N for frame N+1 tears frame N, and
+       tags that hold only tile coordinates keep showing the first picture
+       when a mesh stays inside resident tiles.
+     - high
+     - ``SRC_BASE`` is latched at an accepted frame start, and the cache
+       lets outstanding fills finish and invalidates slots, pins and held
+       words before the frame's first lookup.
+     - bench ``control`` (frame keeps its base), long run (next frame
+       takes the new base)
+     - not yet run
+   * - R2-2
+     - The other side's reset, taken through an asynchronously asserting
+       ``reset_sync``, can clear the core's request in mid-cycle while
+       ``reg_file`` loads, so some register bits load and others do not.
+     - high
+     - Each side takes the other side's reset port through a two-flop
+       synchronizer as data and uses it as a synchronous clear. Only a
+       side's own reset clears its flops asynchronously.
+     - bench ``reset_reg``, ``reset_core``; crossings check in sign-off
+     - not yet run
+   * - R2-3
+     - An upload can meet a running frame, since the host cannot see
+       ``frame_start``, and the plan defined no outcome.
+     - medium
+     - An upload request is granted only with no frame in progress, mesh
+       writes without the grant are acknowledged, ignored and flagged, and a
+       frame accepted in the same cycle wins.
+     - bench ``control``
+     - not yet run
+   * - R2-4
+     - A core reset while the acknowledge is on its way back leaves the
+       register side's request up, and the write is either performed twice
+       or never acknowledged.
+     - medium
+     - The register side drops its request while the core is in reset, and
+       issues the still-held access once more after release. A write done
+       before the reset is lost with it and repeated.
+     - bench ``reset_core``
+     - not yet run
