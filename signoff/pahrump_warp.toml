@@ -23,3 +23,18 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan ports: the specification gives no budget, so they take half the tester period in shift,
+# and the same share of the core period in func, where scan_out is unread.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# In shift the tester drives and strobes every functional port on its own clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]

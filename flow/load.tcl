@@ -1,0 +1,77 @@
+# Database, views and constraints shared by every stage
+
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+
+proc read_views {} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# The flow reads the functional SDC with scan_en left free (SDC_FLOW).
+# OpenSTA only warns when a pattern matches nothing, so the warning is trapped here
+# and turned into an error.
+proc read_constraints {} {
+    set ::env(SDC_FLOW) 1
+    set ::sdc_misses {}
+    rename ::sta::sta_warn ::sta::sta_warn_plain
+    proc ::sta::sta_warn {id message} {
+        if {[string match "*not found*" $message] || [string match "*matches nothing*" $message]} {
+            lappend ::sdc_misses "STA-$id $message"
+        }
+        ::sta::sta_warn_plain $id $message
+    }
+    set failed [catch {read_sdc $::env(FLOW_SDC)} result]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_plain ::sta::sta_warn
+    if {$failed} {
+        error "reading $::env(FLOW_SDC) failed: $result"
+    }
+    if {[llength $::sdc_misses]} {
+        error "constraints name objects that do not exist:\n[join $::sdc_misses \n]"
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# After the clock tree the port budgets count from the registers' mean clock arrival, so the
+# clock tree stage reads the SDC again with clock_tree_built set, ahead of timing repair.
+proc read_constraints_after_tree {} {
+    set ::clock_tree_built 1
+    read_constraints
+}
+
+proc load_stage {odb} {
+    read_views
+    read_db $odb
+    read_constraints
+}
+
+# Every port and endpoint must be timed, and no register may lack a clock.
+proc check_constraints {stage} {
+    set report $::build_dir/reports/${stage}_check_setup.rpt
+    check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+    set text [string trim [read_file $report]]
+    if {$text ne ""} {
+        puts $text
+        error "$stage: check_setup found unconstrained or unclocked logic (see $report)"
+    }
+}
+
+proc read_file {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc save_stage {stage} {
+    write_db $::build_dir/$stage.odb
+    puts "$stage: wrote $::build_dir/$stage.odb"
+}
+
+file mkdir $build_dir/reports
