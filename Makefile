@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pahrump_warp.toml
 THREADS ?= 8
 
-.PHONY: test test-model model cases early ci
+.PHONY: test test-model test-long model cases early ci
 
 # The project's test command: reference model, then lock, design, bench and mutants
 test: test-model
@@ -11,6 +11,10 @@ test: test-model
 
 test-model:
 	$(MAKE) -C model test
+
+# One whole frame and the upload granted at its end, outside sign-off (about two minutes)
+test-long:
+	$(MAKE) -C tests/long test-long
 
 # Cache protocol models, outside CI (about seven minutes)
 model:

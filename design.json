@@ -70,15 +70,15 @@
       "+test=workload",
       "+test=steep",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +period_ns=8.6957",
       "+test=rotzoom",
       "+test=border",
       "+test=axi_error",
       "+test=codes",
-      "+test=mesh_control",
-      "+test=reset_handshake",
-      "+test=reset_handshake +period_ns=8.6957",
-      "+test=reset_traffic"
+      "+test=control",
+      "+test=reset_core",
+      "+test=reset_register",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

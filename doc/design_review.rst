@@ -58,7 +58,7 @@ Bench runs are named by their ``+test=`` plusarg (:doc:`verification`).
      - Each side clears its handshake on either reset, the held address,
        data and read data have no reset, and each reset's minimum length
        (200 ns) covers the round trip.
-     - bench ``reset_core``, ``reset_reg``, ``reset_both``, each reset
+     - bench ``reset_core``, ``reset_register``, ``reset_both``, each reset
        asserted in every cycle of a transfer and an access right after it
      - not yet run
    * - DR-5
@@ -92,7 +92,7 @@ Bench runs are named by their ``+test=`` plusarg (:doc:`verification`).
        31, and a 35-bit code from a fold reads its sign wrong.
      - medium
      - A 96-bit window of three words, one read of each store a cycle.
-     - bench ``codes`` (codes of 35 to 37 bits at every bit offset), model
+     - bench ``codes`` (35-bit codes at every bit offset in rows 0 to 3), model
        round trip of every case
      - not yet run
    * - DR-9
@@ -124,7 +124,7 @@ Bench runs are named by their ``+test=`` plusarg (:doc:`verification`).
      - Each side takes the other side's reset port through a two-flop
        synchronizer as data and uses it as a synchronous clear. Only a
        side's own reset clears its flops asynchronously.
-     - bench ``reset_reg``, ``reset_core``; crossings check in sign-off
+     - bench ``reset_register``, ``reset_core``; crossings check in sign-off
      - not yet run
    * - R2-3
      - An upload can meet a running frame, since the host cannot see
