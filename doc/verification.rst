@@ -302,9 +302,43 @@ What the testbench does not cover
 * The first 8,192 pixels of ``longcodes`` read mesh columns 0 to 10 only, so
   the long codes of columns 11 to 62 are decoded but their points never
   reach a compared pixel.
-* ``MISS_COUNT`` is only printed, and ``STALL_COUNT`` is only checked for
-  counting at all under backpressure, since neither has an exact expected
-  value at the ports.
+* ``MISS_COUNT`` is bounded only in the workload run (16 at most), and
+  ``STALL_COUNT`` is only checked for counting at all under backpressure,
+  since neither has an exact expected value at the ports.
 * Counter wrap, ``MESH_BITS`` saturation at 65,535 (no case exceeds it),
   scan and ``test_mode`` are not exercised. ``scan_en``, ``test_mode`` and
   ``scan_in`` are held low.
+* The RTL's own assertions in ``reg_bridge`` and ``tile_cache`` fire in the
+  first cycle when the design starts from all ones or a random state, before
+  reset has acted, because they are not qualified by reset. Sign-off's bench
+  runs start from zeros and do not see this. The long run passes from such
+  starts only with the assertions turned off.
+
+Surviving mutants
+-----------------
+
+The mutant run of commit 6628f78 (``signoff run --only mutants``, default
+draw) caught enough to pass both bars, and left these survivors. Each still
+needs a better test.
+
+========================================= ===============================================
+Mutant                                    Why no run sees it
+========================================= ===============================================
+``reg_bridge`` cancelled flag never set   a cancelled access is seen only when a
+                                          register-side reset meets the core's access
+                                          in one narrow window that no sweep hit
+``mesh_decoder`` last fetch row never     decoding of mesh rows 35 and 36 matters only
+reached                                   at the end of a frame
+``mesh_decoder`` fetch row step inverted  as above, at the end of the frame's decode
+``tile_cache_prefetch`` left clip bit     spans left of the frame only change which
+                                          tiles are prefetched at the border
+``mesh_encoder`` store-full guard off     writes past the store after an overflow are
+                                          invisible, since the mesh is then invalid
+``stream_out`` frame end never pulsed     a frame ends only in the long run
+``tile_cache_fill`` idle ignores a        an outstanding request at a frame start
+pending request                           needs a frame to end first
+========================================= ===============================================
+
+The long run reaches a frame end, but it is outside the signed-off bench and
+has not been run against these mutants.
+

@@ -31,7 +31,7 @@ no clock tree, routing, GDS or whole sign-off run exists yet.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check on the placed database | place-2, b4e70bf |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | see the status below | |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0% (7 survivors listed in `doc/verification.rst`) | `signoff run --only mutants`, 6628f78 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
@@ -45,7 +45,8 @@ Closed:
   minutes, outside CI). They found two faults in the protocol as first
   planned, and the specification and RTL carry both fixes.
 * The whole RTL at full size with all seven macros, and the testbench with
-  twelve runs, which all pass.
+  twelve runs, which all pass (lock, design, bench and mutants pass in
+  `signoff run`, commit 6628f78).
 * Constraints by mode, and the flow through synthesis, floorplan, power grid,
   scan insertion and placement, with setup met at placement.
 
