@@ -50,6 +50,13 @@ reaches the evaluator's stepping registers through a chain of nine buffers
 toward the 115 MHz budget. The fix is in the RTL: the stall should reach the
 evaluator through a register, with one more coordinate of skid in the cache.
 
+The same stage against the 115 MHz period (run place-3, ``PERIOD=8.6957``,
+from the same floorplan and power grid) met setup at +0.021 ns after setup
+repair inserted 3 buffers and resized 39 cells, with the tag-stage paths into
+``u_tile_cache.slot_state`` again the worst. That is placement with ideal
+clocks and estimated wires only, and the ECO revision will be judged on the
+routed 110 MHz database.
+
 Hold is shown with ideal clocks and is repaired after the clock tree, which
 this run did not build. Global routing, the tree and everything after were not
 run.

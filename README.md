@@ -22,7 +22,7 @@ no clock tree, routing, GDS or whole sign-off run exists yet.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock | 110 MHz, slow corner 1.08 V 125 C | setup WNS +0.030 ns placed, ideal clocks, estimated parasitics | place-2, b4e70bf |
-| ECO clock | 115 MHz | not run | |
+| ECO clock | 115 MHz by ECO on the routed database | ECO not run; the same netlist placed against 8.6957 ns met setup at +0.021 ns | place-3, 66c61fa |
 | Sustained rate | 0.95 pixels a cycle, 64 slots, 60-cycle memory | 0.996 (996 a kilocycle) | bench `workload`, 54effd9 |
 | Steepest keystone rate | none stated | 0.939 | bench `steep`, 54effd9 |
 | Size | about 32,000 cells | 47,851 logic cells at synthesis | trial-64, 54effd9 |
@@ -75,7 +75,7 @@ The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make place` | ORFS synthesis, then the own floorplan, power grid, scan and placement stages into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make ci` | All of the above, as CI runs it (`.ci/run`) |
+| `make ci` | All of the above, as CI runs it (`.ci/run`, about 17 minutes at 8 threads from a clean checkout) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
