@@ -96,6 +96,9 @@ if {$flow_session} {
     # The flow times the chains against the functional clocks, which is stricter than the tester clock.
     set_input_delay {*}$core_clock -max [expr {0.50 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+    # The register-side chain is timed with its own clock in shift mode. Through the crossing bound
+    # below, its scan enable would be held to one core period after the core clock's latency.
+    set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 } else {
     # Scan outputs only show the last flop of each chain here, and are timed in shift mode.
     set_false_path -to [get_ports {scan_out[*]}]

@@ -37,3 +37,7 @@ export SYNTH_HIERARCHICAL = 0
 # Routing layers, also held by the floorplan check
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# GDS merge
+# The SRAM layouts hold empty bit-cell kit cells, which the merge must accept.
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -23,12 +23,16 @@ ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad clean-flow
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/6_final.gds
 
 # Synthesis
 $(FLOW_BUILD)/synth.odb: $(VERILOG_FILES) $(PROJECT_ROOT)/design.json $(FLOW_DIR)/config.mk
@@ -53,6 +57,33 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(FLOW_BUILD)/placed.png
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_SDC)
+	$(OPENROAD) -log $(FLOW_BUILD)/cts.log $(FLOW_DIR)/cts.tcl
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_SDC)
+	$(OPENROAD) -log $(FLOW_BUILD)/grt.log $(FLOW_DIR)/grt.tcl
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_DIR)/route.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_SDC)
+	$(OPENROAD) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/final.tcl
+
+# GDS from the final DEF, with the cells' and SRAMs' layouts merged in by KLayout.
+# The layer file names its LEFs relative to the DEF's folder, so it is made beside the DEF.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail $(FLOW_BUILD)/gds.log; exit 1; }
+	klayout -b -r $(FLOW_DIR)/layout_image.py -rd layout_def=$(FLOW_BUILD)/6_final.def \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	    -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(FLOW_BUILD)/routed.png
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.odb
 	FLOORPLAN_ODB=$(FLOW_BUILD)/place.odb FLOW_SETTINGS=$(FLOW_DIR)/config.mk \
@@ -70,3 +101,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# A script of one's own in the flow's environment, to inspect a stage's database
+run-script:
+	$(OPENROAD) $(SCRIPT)

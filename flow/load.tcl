@@ -45,10 +45,12 @@ proc read_constraints_after_tree {} {
     read_constraints
 }
 
+# The kit's clock gates, bus keeper and the flop without a scan twin are not for repair.
 proc load_stage {odb} {
     read_views
     read_db $odb
     read_constraints
+    set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
 # Every port and endpoint must be timed, and no register may lack a clock.

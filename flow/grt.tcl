@@ -1,0 +1,59 @@
+# Global routing: layer budgets, antenna repair, timing repair on routed parasitics, fill
+
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/cts.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Layer budgets
+# Metal2 carries the pin escapes of every row, so it is kept two thirds free for the detailed
+# router. Metal3 is the main horizontal layer between the SRAM strips and keeps half. Metal4 and
+# Metal5 are open over the logic, and Metal5 is the only layer across the SRAMs.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "grt: before repair setup WNS %s ns, TNS %s ns, hold WNS %s ns" \
+    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
+    [sta::format_time [sta::worst_slack_cmd min] 3]]
+
+# Repair on routed parasitics
+# The setup margin is kept toward the 115 MHz period as in the tree stage, but only what is
+# short here is worked on, since each round reroutes the touched nets.
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
+
+# Antennas
+# Diodes go in before fill, so the fill takes the rest of each row.
+repair_antennas -ratio_margin 30 -iterations 5
+check_antennas -report_file $build_dir/reports/grt_antennas.rpt
+
+# Fill
+# Plain fill cells only. The kit's decap cells break rule M1.b next to routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose -report_file_name $build_dir/reports/grt_check.rpt
+global_connect
+check_constraints grt
+
+# Reports
+estimate_parasitics -global_routing
+set timing $build_dir/reports/grt_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing
+report_worst_slack -max -digits 3 >> $timing
+report_tns -max -digits 3 >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+puts [format "grt: setup WNS %s ns, TNS %s ns, hold WNS %s ns" \
+    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
+    [sta::format_time [sta::worst_slack_cmd min] 3]]
+
+save_stage grt

@@ -1,0 +1,31 @@
+# Detailed routing on Metal2 to Metal5 with pin access from Metal1, then antenna rounds
+
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/grt.odb
+
+detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $build_dir/reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -or_seed 42 \
+    -verbose 1
+
+# Antennas
+# Each round of diodes reroutes the touched nets. Three rounds are allowed, then the count stands.
+set rounds 0
+while {[check_antennas -report_file $build_dir/reports/route_antennas.rpt] && $rounds < 3} {
+    repair_antennas -ratio_margin 30
+    detailed_route \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $build_dir/reports/route_drc.rpt \
+        -droute_end_iter 64 \
+        -or_seed 42 \
+        -verbose 1
+    incr rounds
+}
+global_connect
+
+save_stage route
