@@ -76,35 +76,35 @@ Registers
 Addresses are word addresses. Unlisted addresses read as zero and ignore
 writes. All registers are in the core domain and are cleared by ``rst_n``.
 
-======= ================ ===== ============================================================
-Address Name             Type  Contents
-======= ================ ===== ============================================================
-0x00    ``ID``           RO    0x5057_0001
-0x01    ``CTRL``         RW    bit 0 ``ENABLE``: frame starts are accepted.
-                               bit 1 ``UPLOAD_REQ``: request a mesh upload. The block
-                               clears it when the mesh is committed.
-0x02    ``STATUS``       RO    bit 0 ``BUSY``: a frame is in progress.
-                               bit 1 ``UPLOAD_GRANT``: mesh writes are accepted.
-                               bit 2 ``MESH_VALID``: a committed mesh fits the store.
-0x03    ``FLAGS``        W1C   bit 0 ``MESH_OVERFLOW``, bit 1 ``MESH_REJECT``,
-                               bit 2 ``FRAME_OVERRUN``, bit 3 ``AXI_ERROR``.
-                               Writing 1 to a bit clears it.
-0x04    ``SRC_BASE``     RW    source frame byte address; bits 7:0 read as zero.
-                               Latched at each accepted frame start.
-0x05    ``MESH_DATA``    WO    ``{y[15:0], x[15:0]}`` of the next point, signed 12.4.
-                               Reads return the number of points written in this upload.
-0x06    ``MESH_BITS``    RO    bits of the last committed or current upload, 16 bits,
-                               holding at 65,535
-0x07    ``FRAME_COUNT``  RO    frames completed
-0x08    ``SKIP_COUNT``   RO    frame starts skipped (upload or no valid mesh)
-0x09    ``OVERRUN_COUNT`` RO   frame starts during a frame
-0x0A    ``FILL_COUNT``   RO    tile bursts issued, demand and prefetch
-0x0B    ``MISS_COUNT``   RO    demand misses (squashes)
-0x0C    ``STALL_COUNT``  RO    cycles the pixel pipeline stalled for a full fill queue
-                               or for output backpressure
-0x0D    ``DECODE_CYCLES`` RO   cycles the latest frame took to decode mesh rows 0 to 3
-                               (504 codes), from the first code to the last
-======= ================ ===== ============================================================
+======= ================= ===== ============================================================
+Address Name              Type  Contents
+======= ================= ===== ============================================================
+0x00    ``ID``            RO    0x5057_0001
+0x01    ``CTRL``          RW    bit 0 ``ENABLE``: frame starts are accepted.
+                                bit 1 ``UPLOAD_REQ``: request a mesh upload. The block
+                                clears it when the mesh is committed.
+0x02    ``STATUS``        RO    bit 0 ``BUSY``: a frame is in progress.
+                                bit 1 ``UPLOAD_GRANT``: mesh writes are accepted.
+                                bit 2 ``MESH_VALID``: a committed mesh fits the store.
+0x03    ``FLAGS``         W1C   bit 0 ``MESH_OVERFLOW``, bit 1 ``MESH_REJECT``,
+                                bit 2 ``FRAME_OVERRUN``, bit 3 ``AXI_ERROR``.
+                                Writing 1 to a bit clears it.
+0x04    ``SRC_BASE``      RW    source frame byte address; bits 7:0 read as zero.
+                                Latched at each accepted frame start.
+0x05    ``MESH_DATA``     WO    ``{y[15:0], x[15:0]}`` of the next point, signed 12.4.
+                                Reads return the number of points written in this upload.
+0x06    ``MESH_BITS``     RO    bits of the last committed or current upload, 16 bits,
+                                holding at 65,535
+0x07    ``FRAME_COUNT``   RO    frames completed
+0x08    ``SKIP_COUNT``    RO    frame starts skipped (upload or no valid mesh)
+0x09    ``OVERRUN_COUNT`` RO    frame starts during a frame
+0x0A    ``FILL_COUNT``    RO    tile bursts issued, demand and prefetch
+0x0B    ``MISS_COUNT``    RO    demand misses (squashes)
+0x0C    ``STALL_COUNT``   RO    cycles the pixel pipeline stalled for a full fill queue
+                                or for output backpressure
+0x0D    ``DECODE_CYCLES`` RO    cycles the latest frame took to decode mesh rows 0 to 3
+                                (504 codes), from the first code to the last
+======= ================= ===== ============================================================
 
 Counters are 32 bits and wrap. Flags are raised by events and held until
 cleared by the host or by ``rst_n``.

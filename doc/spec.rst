@@ -30,22 +30,22 @@ Data flow
                         v
                  bilinear_filter -> stream_out -> AXI4-Stream
 
-================== ========================================================
-Unit               Job
-================== ========================================================
-``reg_bridge``     Four-phase register handshake across ``reg_clk``/``clk``
-``reg_file``       Control, status, flags, source base, mesh upload window,
-                   counters
+=================== ========================================================
+Unit                Job
+=================== ========================================================
+``reg_bridge``      Four-phase register handshake across ``reg_clk``/``clk``
+``reg_file``        Control, status, flags, source base, mesh upload window,
+                    counters
 ``frame_sequencer`` Frame acceptance, upload grant, cache flush, frame end
-``mesh_encoder``   Codes uploaded points into the code stores
-``mesh_decoder``   Decodes one code a cycle into the row buffer
+``mesh_encoder``    Codes uploaded points into the code stores
+``mesh_decoder``    Decodes one code a cycle into the row buffer
 ``patch_evaluator`` Catmull-Rom blend and forward differences; line spans
-                   for the prefetcher two blocks ahead
-``tile_cache``     Slot table, prefetch, miss and replay, AXI read master,
-                   fill queues, bank crossbar
+                    for the prefetcher two blocks ahead
+``tile_cache``      Slot table, prefetch, miss and replay, AXI read master,
+                    fill queues, bank crossbar
 ``bilinear_filter`` 2x2 window, 6-bit weights, 10-bit RGB
-``stream_out``     Skid buffer and framing on the AXI4-Stream
-================== ========================================================
+``stream_out``      Skid buffer and framing on the AXI4-Stream
+=================== ========================================================
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_bank``,
 ``sram_code``, ``sram_rowbuf``, ``clock_gate``, ``sync_2ff`` and
@@ -413,6 +413,66 @@ insertion.
 
 The design is flat, so flat timing across a hierarchy is not needed. A
 hardened level would bring a flat STA run of its own.
+
+Floorplan
+---------
+
+The SRAMs block Metal1 to Metal4 and have all their pins on one long edge, and
+Metal5, which runs horizontally, is the only layer that crosses them. So every
+macro faces its pin edge into the logic that uses it, and signals cross a row
+of macros only through a gap.
+
+============ ============= =========== =====================================================
+Instance     Place         Orientation Why
+============ ============= =========== =====================================================
+``u_bank0``  north, left   R0          pins down into the cache band
+``u_bank1``  north, right  R0          pins down, 160 um gap to ``u_bank0`` for the AXI pins
+``u_bank2``  middle, left  MX          pins up, 400 um cache band above
+``u_bank3``  middle, right MX          pins up, gap for the source coordinates
+``u_code0``  south-west    MX          pins up into the decoder
+``u_code1``  beside code0  MX          40 um channel between the code stores
+``u_rowbuf`` south-east    MX          pins up, 200 um left free for the scan pins
+============ ============= =========== =====================================================
+
+No rows are cut within 20 um of a macro, which leaves room for the pin escape
+and the SRAM grid's straps, and keeps narrow channels free of logic. The ports
+are placed by edge: the AXI4 read master in the gap between banks 0 and 1 on
+the north edge, the AXI4-Stream on the east edge at the cache band, the
+register port and ``frame_start`` on the west edge beside the south band, the
+clocks and resets on the west edge at the cache band, and the test ports on
+the south edge right of the row buffer. ``scripts/check_floorplan.tcl`` holds
+the placed design to these rules.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, vertical TopMetal1 straps (6 um
+wide, 50.4 um pitch) and horizontal Metal5 straps (2.2 um, 151.2 um pitch),
+inside a Metal5 and TopMetal1 ring. The TopMetal1 straps are the block's
+supply pins, and TopMetal2 is left to the top level. Each SRAM has its own grid
+of Metal5 straps (4 um, 40 um pitch) across its upright Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``), joined to TopMetal1 above. The strap
+pitch is set by the short rows in the gaps between macros, each of which must
+cross straps of both nets. At about 150 mW the drop is small. The top level
+feeds the grid where its TopMetal2 straps cross ours (:doc:`integration`).
+
+Clock tree
+----------
+
+Each clock gets a register tree from OpenROAD's builder with clusters of at
+most 8 sinks, because IHP's Liberty limits every net, the clock included, to a
+fanout of 8. The clock ports are on the west edge and the farthest registers
+about 2 mm away, so buffers are placed every 150 um along the trunk. The
+clock gates (``clock_gate``) get subtrees of their own behind them.
+
+The SRAM clock pins are taken off the net before the tree is built and hung
+afterwards on the nearest net one level above the leaves. An SRAM is then
+clocked one buffer stage ahead of the registers around it. That time goes to
+the read path, which binds (see "SRAM read path" below), while the macro
+inputs have several nanoseconds of setup to spare. After the tree, the SDC is
+read again so that the port budgets count from the registers' mean clock
+arrival, and setup is repaired with 0.4 ns of margin, the step from 110 to
+115 MHz, and hold with 50 ps at the fast corner.
 
 Sizes and margins
 -----------------

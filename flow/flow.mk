@@ -34,8 +34,42 @@ grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/6_final.gds
 
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates, so a new checkout
+# beside an old build folder redoes only what changed. Each stamp holds a hash of the stage's
+# scripts and settings and of the stamp of the stage before it.
+STAMPS := $(FLOW_BUILD)/stamps
+define stamp
+	@mkdir -p $(STAMPS)
+	@sum=$$( (echo "$(2)"; cat $(3)) | sha1sum | cut -c1-40); \
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$sum" ]; then echo $$sum > $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$@,$(PERIOD) $(ABC_AREA),$(VERILOG_FILES) $(PROJECT_ROOT)/design.json $(FLOW_DIR)/config.mk)
+# The netlist is hashed without its source attributes, which move with every edit of the RTL,
+# so a change that synthesis drops (an assertion, a comment) does not start the layout again.
+$(STAMPS)/floorplan: $(FLOW_BUILD)/synth.odb FORCE
+	@sed '/^ *(\*.*\*) *$$/d' $(FLOW_BUILD)/1_synth.v | sha1sum > $(FLOW_BUILD)/1_synth.sha
+	$(call stamp,$@,,$(FLOW_BUILD)/1_synth.sha $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/load.tcl $(FLOW_SDC))
+$(STAMPS)/pdn: $(STAMPS)/floorplan FORCE
+	$(call stamp,$@,,$< $(FLOW_DIR)/pdn.tcl)
+$(STAMPS)/place: $(STAMPS)/pdn FORCE
+	$(call stamp,$@,$(PLACE_DENSITY),$< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/layout_image.py)
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,$@,,$< $(FLOW_DIR)/cts.tcl)
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	$(call stamp,$@,,$< $(FLOW_DIR)/grt.tcl)
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	$(call stamp,$@,,$< $(FLOW_DIR)/route.tcl)
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stamp,$@,,$< $(FLOW_DIR)/final.tcl)
+
 # Synthesis
-$(FLOW_BUILD)/synth.odb: $(VERILOG_FILES) $(PROJECT_ROOT)/design.json $(FLOW_DIR)/config.mk
+$(FLOW_BUILD)/synth.odb: $(STAMPS)/synth
 	@mkdir -p $(FLOW_BUILD)
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) \
@@ -45,28 +79,28 @@ $(FLOW_BUILD)/synth.odb: $(VERILOG_FILES) $(PROJECT_ROOT)/design.json $(FLOW_DIR
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # Own stages
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/load.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan | $(FLOW_BUILD)/synth.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/floorplan.log $(FLOW_DIR)/floorplan.tcl
 
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/pdn.tcl
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(STAMPS)/pdn
 	$(OPENROAD) -log $(FLOW_BUILD)/pdn.log $(FLOW_DIR)/pdn.tcl
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(STAMPS)/place
 	$(OPENROAD) -log $(FLOW_BUILD)/place.log $(FLOW_DIR)/place.tcl
 	klayout -b -r $(FLOW_DIR)/layout_image.py -rd layout_def=$(FLOW_BUILD)/place.def \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(FLOW_BUILD)/placed.png
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(STAMPS)/cts
 	$(OPENROAD) -log $(FLOW_BUILD)/cts.log $(FLOW_DIR)/cts.tcl
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(STAMPS)/grt
 	$(OPENROAD) -log $(FLOW_BUILD)/grt.log $(FLOW_DIR)/grt.tcl
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_DIR)/route.tcl
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(STAMPS)/route
 	$(OPENROAD) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/final.tcl
 
 # GDS from the final DEF, with the cells' and SRAMs' layouts merged in by KLayout.
@@ -105,3 +139,6 @@ clean-flow:
 # A script of one's own in the flow's environment, to inspect a stage's database
 run-script:
 	$(OPENROAD) $(SCRIPT)
+
+include $(FLOW_DIR)/views.mk
+include $(PROJECT_ROOT)/eco/eco.mk

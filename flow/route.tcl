@@ -3,10 +3,9 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/grt.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $build_dir/reports/route_drc.rpt \
     -droute_end_iter 64 \
     -or_seed 42 \
@@ -18,8 +17,6 @@ set rounds 0
 while {[check_antennas -report_file $build_dir/reports/route_antennas.rpt] && $rounds < 3} {
     repair_antennas -ratio_margin 30
     detailed_route \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $build_dir/reports/route_drc.rpt \
         -droute_end_iter 64 \
         -or_seed 42 \
