@@ -1,0 +1,77 @@
+# Hand-off views and the block's own measurement reports, included from flow.mk
+
+FINAL_ODB ?= $(FLOW_BUILD)/6_final.odb
+FINAL_GDS ?= $(FLOW_BUILD)/6_final.gds
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+REPORTS_DIR = $(FLOW_BUILD)/reports
+
+# Parasitics of the corner views: extract, or placement for a database that is not routed yet
+export VIEWS_PARASITICS ?= extract
+
+# Corners
+# The typical corner is written when the kit has typical libraries for every cell and SRAM.
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+VIEW_CORNERS = slow fast $(if $(filter-out $(wildcard $(TYP_LIBS)),$(TYP_LIBS)),,typ)
+slow_LIBS = $(SLOW_LIBS)
+fast_LIBS = $(FAST_LIBS)
+typ_LIBS = $(TYP_LIBS)
+
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+.PHONY: views report-utilization report-utilization-bad report-clocks report-clocks-bad
+
+views: $(VIEWS)
+
+# Views
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).sdc &: $(FINAL_ODB) $(FLOW_DIR)/views.tcl $(FLOW_SDC)
+	VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER= \
+	    $(OPENROAD) -log $(FLOW_BUILD)/views.log $(FLOW_DIR)/views.tcl
+
+# Each corner in a session of its own (see views.tcl)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_ODB) $(FLOW_DIR)/views.tcl $(FLOW_SDC)
+	VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_LIBS="$($*_LIBS)" \
+	    $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log $(FLOW_DIR)/views.tcl
+
+# Utilization at the floorplan, against the starting target, and of the final database
+report-utilization: $(FLOW_BUILD)/floorplan.odb $(FINAL_ODB)
+	@mkdir -p $(REPORTS_DIR)
+	UTILIZATION_ODB=$(FLOW_BUILD)/floorplan.odb UTILIZATION_STAGE=floorplan REPORT=$(REPORTS_DIR)/utilization_floorplan.rpt \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/report_utilization.tcl
+	UTILIZATION_ODB=$(FINAL_ODB) UTILIZATION_STAGE=final REPORT=$(REPORTS_DIR)/utilization_final.rpt \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/report_utilization.tcl
+
+# The floorplan with its core cut to 85% of its height must fail on the outline.
+report-utilization-bad: $(FLOW_BUILD)/floorplan.odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	rm -f $(FLOW_BUILD)/bad/floorplan_core.odb
+	printf '%s\n' 'read_db $(FLOW_BUILD)/floorplan.odb' 'set block [ord::get_db_block]' 'set core [$$block getCoreArea]' \
+	    '$$core set_yhi [expr {[$$core yMin] + 85 * [$$core dy] / 100}]' '$$block setCoreArea $$core' \
+	    'write_db $(FLOW_BUILD)/bad/floorplan_core.odb' | $(OPENROAD)
+	@if UTILIZATION_ODB=$(FLOW_BUILD)/bad/floorplan_core.odb UTILIZATION_STAGE=floorplan \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/report_utilization.tcl > $(FLOW_BUILD)/bad/utilization.log 2>&1; then \
+	    echo "report_utilization passed a core cut to 85% of its height"; exit 1; fi
+	@grep "FAIL  aspect ratio" $(FLOW_BUILD)/bad/utilization.log
+	@grep "FAIL  starting utilization" $(FLOW_BUILD)/bad/utilization.log
+	@echo "report_utilization failed on the changed core, as it must"
+
+# Clock latency at the registers and the SRAM clock pins. With CLOCK_SPEFS="slow FILE fast FILE"
+# the report reads those parasitics in place of the placement estimate.
+report-clocks: $(FINAL_ODB)
+	@mkdir -p $(REPORTS_DIR)
+	CLOCKS_ODB=$(FINAL_ODB) CLOCK_SPEFS="$(CLOCK_SPEFS)" REPORT=$(REPORTS_DIR)/clocks.rpt \
+	    $(OPENROAD) $(PROJECT_ROOT)/scripts/report_clocks.tcl
+
+# The placed database has no clock tree, so the report must fail on both clocks.
+report-clocks-bad: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	@if CLOCKS_ODB=$(FLOW_BUILD)/place.odb $(OPENROAD) $(PROJECT_ROOT)/scripts/report_clocks.tcl \
+	    > $(FLOW_BUILD)/bad/clocks.log 2>&1; then \
+	    echo "report_clocks passed a database without a clock tree"; exit 1; fi
+	@grep "FAIL  clk: .* registers have no clock buffer" $(FLOW_BUILD)/bad/clocks.log
+	@grep "FAIL  reg_clk: .* registers have no clock buffer" $(FLOW_BUILD)/bad/clocks.log
+	@echo "report_clocks failed on the placed database, as it must"
