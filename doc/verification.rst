@@ -8,7 +8,8 @@ its default parameters, and plays host, memory and display around it: it
 uploads meshes through the register port, serves tile bursts from a model of
 the source frame, and compares every output pixel with the pixels the
 reference model (:doc:`reference_model`) predicts for the same mesh and
-image. It uses no DPI, writes no files and never looks inside ``dut``. One
+image, or, for a mesh the testbench makes itself, with the source pixel that
+the mesh maps it to. It uses no DPI, writes no files and never looks inside ``dut``. One
 build serves twelve runs, selected with ``+test=NAME``, and each run ends
 with ``BENCH PASS`` or stops at the first ``BENCH FAIL`` line with the reason.
 
@@ -19,8 +20,9 @@ Testbench
 File                         Contents
 ============================ ===================================================================
 ``tb/reg_driver.sv``         register host on ``reg_clk`` and handshake monitor
-``tb/axi_memory_model.sv``   AXI4 read memory with both test images and the AXI rule checks
-``tb/stream_checker.sv``     AXI4-Stream checker against ``NAME.expect``
+``tb/axi_memory_model.sv``   test image package, AXI4 read memory with both test images and the
+                             AXI rule checks
+``tb/stream_checker.sv``     AXI4-Stream checker against ``NAME.expect`` or a generated mesh
 ``tb/pahrump_warp_tb.sv``    clocks, resets, the design, the runs
 ============================ ===================================================================
 
@@ -39,7 +41,10 @@ direction, waits for ``reg_ack``, lowers the request and waits for the
 acknowledge to fall, as the four-phase handshake requires. It drives and
 samples 1 ns after the ``reg_clk`` edge. Every wait has a time-out of 200
 ``reg_clk`` cycles. A register-side reset abandons the access, because the
-host shares that reset. The monitor beside it fails the run when
+host shares that reset. For one test the host can keep ``reg_req`` high for
+a set number of cycles after it has seen ``reg_ack``, as a slow host may. The
+acknowledge must then stay high until the request falls, unless ``rst_n``
+takes it away. The monitor beside it fails the run when
 
 * ``reg_ack`` rises while either reset is asserted,
 * ``reg_ack`` is high a full cycle into a register-side reset,
@@ -49,7 +54,9 @@ The mesh upload sets ``UPLOAD_REQ``, polls ``STATUS`` until
 ``UPLOAD_GRANT``, checks that the grant cleared ``MESH_VALID``, writes the
 2,331 points, reads ``MESH_DATA`` back after 1,000 points (it must read
 1,000), polls until ``UPLOAD_REQ`` clears, and then checks ``MESH_VALID``,
-``MESH_OVERFLOW`` and ``MESH_BITS`` against ``NAME.bits``.
+``MESH_OVERFLOW`` and ``MESH_BITS`` against the expected bit count (from
+``NAME.bits``, or counted by the testbench for a generated mesh).
+``MESH_BITS`` must read 65,535 for a count above that.
 
 **Memory model.** Every accepted address gets its first data beat 60 cycles
 later, then one beat a cycle, in order. Up to eight bursts are queued, so
@@ -73,7 +80,9 @@ as an interconnect reset with the core does. The model fails the run when
 **Stream checker.** The top arms the checker for a frame just before the
 ``frame_start`` pulse. Each transferred pixel is compared with
 ``NAME.expect`` up to the run's pixel count, and from then on only the
-framing is checked. The checker fails the run when
+framing is checked. For a generated mesh the expected pixel is computed
+instead, as described under test cases, so such a frame can be compared
+for any number of pixels. The checker fails the run when
 
 * a pixel differs from the expected one (it reports index, output position,
   value and expected value),
@@ -115,7 +124,23 @@ The cases in ``tests/cases/`` come from the reference model and are
 described in :doc:`reference_model`. The testbench reads ``NAME.mesh``
 (2,331 points), ``NAME.bits`` (bit count, then ``fits`` or ``overflow``)
 and ``NAME.expect`` (the first pixels of a frame) at run time, and fails when
-a file is missing or short. ``+cases=DIR`` reads them from another folder.
+a file is missing or short. It also counts the bits of every mesh it loads
+by the coding rules of :doc:`spec` and fails when the count differs from
+``NAME.bits``. ``+cases=DIR`` reads them from another folder.
+
+Two kinds of mesh are made by the testbench itself, with the bit count
+taken from its own coding rules:
+
+* A linear mesh maps output pixel (X, Y) to source pixel
+  (a X + b, c Y + d), with a and c either 1 or -1 and whole-pixel offsets b
+  and d. Catmull-Rom reproduces a linear mesh exactly, so every coordinate
+  lands on a whole pixel, the filter weights are 64 and 0, and the output is
+  exactly that source pixel, or zero outside the frame. The checker computes
+  it from the test image. The reference model gives the same pixels and bit
+  count for the meshes used here.
+* The alternating mesh puts the points at -2048 and +2047.9375 in a
+  checkerboard. It needs 81,152 bits, far over the store and over the
+  16 bits of ``MESH_BITS``.
 
 Runs
 ----
@@ -153,8 +178,11 @@ memory accepted.
      - DR-2
    * - ``border``
      - Mesh that samples outside the frame in the first pixels, 8,192
-       pixels. Out-of-frame tiles must read zero without a burst.
-     - zero border
+       pixels. Out-of-frame tiles must read zero without a burst. Then a core
+       reset and a linear mesh on image 1 mirrored top to bottom (source
+       (X - 40, 1100 - Y)), whose first 21 lines lie below the frame and
+       whose first 40 columns lie left of it, 8,192 pixels compared.
+     - zero border, span clipping
    * - ``axi_error``
      - Identity mesh, tiles (1, 0) and (0, 2) answer SLVERR and (3, 1)
        DECERR. 8,192 pixels with those tiles as zero. ``AXI_ERROR`` set,
@@ -171,7 +199,8 @@ memory accepted.
        is acknowledged and sets ``MESH_REJECT``, W1C. Frame start with
        ``ENABLE`` low is ignored, with no mesh it is skipped. ``overflow``
        upload: ``MESH_OVERFLOW``, ``MESH_VALID`` low, ``MESH_BITS`` as the
-       model counts it, frame start skipped. Abandoned upload. ``keystone15``
+       model counts it, frame start skipped. Alternating mesh: ``MESH_BITS``
+       holds at 65,535. Abandoned upload. ``keystone15``
        upload with two frame starts during it (both skipped) and one point
        beyond the last (rejected). Upload request and frame start close
        together. In the frame: a frame start (overrun), a ``MESH_DATA`` write
@@ -182,7 +211,11 @@ memory accepted.
    * - ``reset_core``
      - ``rst_n`` alone in every ``reg_clk`` cycle of a write and of a read
        (cycles 0 to 9 after the request, 2.5, 9.0 and 15.5 ns into each),
-       60 resets. Then an identity frame, ``rst_n`` with a burst part-way
+       60 resets. Then ``rst_n`` one and four cycles after an acknowledge
+       while the host still holds ``reg_req`` (a write and a read each):
+       ``reg_ack`` low from the reset until the request falls, no second
+       acknowledge, and the write not repeated. Then an identity frame,
+       ``rst_n`` with a burst part-way
        through, registers and counters read cleared from the first cycle
        after, no burst or pixel until a new frame, and a fresh upload and
        ``keystone15_b`` frame on image 1, 8,192 pixels compared.
@@ -190,13 +223,17 @@ memory accepted.
    * - ``reset_register``
      - ``reg_rst_n`` alone in the same 60 points of a transfer. Then a
        ``reg_rst_n`` during a ``STATUS`` read in mid-frame: no acknowledge,
-       a fresh access in the first cycle after, and all 8,192 pixels of the
-       running frame still correct.
+       a fresh access in the first cycle after, and the running identity
+       frame still correct for 124,928 pixels (two patch rows and two
+       patches), compared with the source image, so that the five-row mesh
+       buffer wraps.
      - DR-4, R2-2
    * - ``reset_both``
-     - Both resets together in the same 60 points. Then both during a
-       register write with a burst part-way through, registers cleared, and
-       a fresh upload and identity frame of 2,048 pixels.
+     - Both resets together in the same 60 points. Then both with
+       ``test_mode`` high, which bypasses the reset synchronizers: ``ID``
+       reads back and the core is cleared. Then both during a register write
+       with a burst part-way through, registers cleared, and a fresh upload
+       and identity frame of 2,048 pixels.
      - DR-3, DR-4
 
 The outcome of a reset during an access is judged from what the host saw:
@@ -248,7 +285,8 @@ from the repository root::
 
 ``+verbose`` prints each reset of the sweeps, and ``+verilator+rand+reset+2``
 with ``+verilator+seed+N`` starts the design from a random state. The twelve
-runs take 18 to 27 s together on the current RTL, against a budget of 40 s.
+runs take 26 to 28 s of simulation together on the current RTL (as sign-off's
+bench check counts it), against a budget of 40 s.
 The longest are ``rotzoom`` (420,000 cycles, because the mesh needs over
 5,000 fills for 8,192 pixels) and ``codes`` (two uploads and two frames).
 
@@ -305,14 +343,48 @@ What the testbench does not cover
 * ``MISS_COUNT`` is bounded only in the workload run (16 at most), and
   ``STALL_COUNT`` is only checked for counting at all under backpressure,
   since neither has an exact expected value at the ports.
-* Counter wrap, ``MESH_BITS`` saturation at 65,535 (no case exceeds it),
-  scan and ``test_mode`` are not exercised. ``scan_en``, ``test_mode`` and
-  ``scan_in`` are held low.
-* The RTL's own assertions in ``reg_bridge`` and ``tile_cache`` fire in the
-  first cycle when the design starts from all ones or a random state, before
-  reset has acted, because they are not qualified by reset. Sign-off's bench
-  runs start from zeros and do not see this. The long run passes from such
-  starts only with the assertions turned off.
+* Counter wrap and scan are not exercised. ``scan_en`` and ``scan_in`` are
+  held low, and ``test_mode`` is raised only around one reset in
+  ``reset_both``.
+* The RTL's assertions in ``reg_bridge`` and ``tile_cache`` are judged only
+  once their side has been through a reset, so a random start state no
+  longer trips them. Those in ``mesh_decoder`` (lines 668 to 674),
+  ``reg_file`` (242 and 245) and ``tile_cache_fill`` (259) are not qualified
+  yet, and still fail in the first cycle from all ones or from a random
+  state. Sign-off's bench runs start from zeros and do not see this.
+
+Coverage
+--------
+
+Sign-off's coverage check builds the RTL with Verilator's line coverage, runs
+the twelve runs and needs 90% of the lines and 90% of the branches, counting
+each module once however often it is instantiated::
+
+   signoff run signoff/pahrump_warp.toml --only coverage --out build/signoff/cov -j 4
+
+The check writes what no run reached to ``coverage/uncovered.txt`` in its
+output folder. On the current RTL the runs reach 1,494 of 1,504 lines
+(99.3%) and 656 of 663 branches (98.9%). The branches left open all lie deep
+in a frame:
+
+=============================== ============================================ =====================
+Place                           Branch                                       First reached
+=============================== ============================================ =====================
+``frame_sequencer.sv:53``       ``BUSY`` falls at the frame's end            last pixel
+``mesh_decoder.sv:219``         decoder stops after mesh row 36              patch row 32
+``mesh_decoder.sv:332``         a code is rebuilt with none decoded behind   last code of the mesh
+                                it
+``patch_evaluator.sv:377``      a line ends with no next line set up         last line
+``patch_line_counter.sv:21``    short patch of row 33                        patch row 33
+``patch_line_counter.sv:38``    frame end of the line counter                last line
+``patch_line_counter.sv:49``    row slot wraps from 4 to 0                   pixel 307,200
+=============================== ============================================ =====================
+
+Every one of them can be reached from the ports, so none is excluded, and
+``signoff/coverage.toml`` lists no exclusion. A whole frame takes about
+2.1 million cycles, over 30 s of simulation, which does not fit the budget,
+and the row-slot wrap alone would add about 180,000 cycles to the deepest
+run. The long run reaches all of them, but it is outside sign-off.
 
 Surviving mutants
 -----------------
@@ -342,3 +414,177 @@ pending request                           needs a frame to end first
 The long run reaches a frame end, but it is outside the signed-off bench and
 has not been run against these mutants.
 
+Scan shift simulation
+---------------------
+
+The scan chains are shifted in a gate-level simulation of the final netlist,
+with Icarus and the PDK's cell and SRAM models. ``make -C tests/scan check``
+reads ``build/flow/6_final.v`` and works in ``build/scan_work``. Another
+netlist can be given as ``NETLIST=``, for example one written from the CTS
+database with ``write_verilog``. The check fails when the netlist is missing,
+does not build, or the run takes over 20 minutes.
+
+**Tracing.** ``trace_chains.py`` first finds the chains in the netlist. From
+each ``scan_out`` bit it walks back through buffers, hold delay cells and
+inverters to the flop that drives it, then from that flop's ``SCD`` pin to the
+flop before, until it reaches a port. The trace fails when
+
+* a chain does not start at its own ``scan_in`` bit,
+* a flop is reached twice,
+* a flop's clock does not come from ``clk`` (chains 0 to 7) or ``reg_clk``
+  (chain 8) through buffers and clock gates,
+* a scan flop is on no chain.
+
+The testbench takes the lengths from the trace and has none of its own. The
+flops of every chain, in order from ``scan_in``, are listed in ``order.txt``
+in the work folder.
+
+**Shift.** The testbench holds ``test_mode`` and ``scan_en`` high and both
+resets released, drives every functional input low and runs both clocks at
+the 40 ns shift period, with ``reg_clk`` 13 ns behind ``clk``. Chain 8 shifts
+on ``reg_clk`` and the other eight on ``clk``, all at the same time, and the
+shift clocks pass through every clock buffer and clock gate of the netlist.
+Each chain of length L gets one stream of bits.
+
+============= ============================= ======================================
+Part          Shifted in                    Checked at ``scan_out``
+============= ============================= ======================================
+flush         64 random bits                from shift L on, so exactly L late
+pattern 1     L bits, which load the chain  while pattern 2 shifts in
+pattern 2     L bits                        while zeros shift in
+============= ============================= ======================================
+
+The patterns change at random on about one shift in eight. Fully random
+patterns toggle most of the logic on every shift and make the run three times
+longer. Every chain has its own seed, so a chain that comes out at another
+chain's port does not match. A wrong bit is reported as ``SCAN FAIL chain N``
+with the part and the flop position from ``scan_in``.
+
+The PDK's flop models have no clock-to-output delay, and the clock tree has
+none in simulation either. A flop whose clock passes more buffers or a clock
+gate could then take its neighbour's new value in the same time step, so the
+check compiles a copy of the cell models in the work folder with 0.1 ns on
+``Q`` and ``Q_N``. On the CTS netlist the run also passes without it.
+
+**Results.** On the netlist written from ``build/flow/cts.odb`` (the final
+netlist does not exist yet), the trace finds every one of the 7,672 flops:
+
+================ =========== ======= =======
+Chains           Clock       Flops   Shifts
+================ =========== ======= =======
+0, 1, 3, 4, 6    ``clk``     948     2,908
+2, 5, 7          ``clk``     949     2,911
+8                ``reg_clk`` 85      319
+================ =========== ======= =======
+
+All nine chains pass. The run takes about 2 minutes, of which the trace and
+the build take under 10 s.
+
+**Checking the check.** ``make -C tests/scan check-bad`` writes two broken
+copies of the netlist with ``break_chain.py`` and passes only when the check
+fails on each for the right chain. In the first, the 100th flops of chains 2
+and 5 have their scan inputs swapped, and the trace stops with ``chain 2:
+starts at net scan_in[5]``. In the second, the 100th flop of chain 6 has its
+``SCE`` tied low. The trace passes, and the simulation fails chain 6 alone,
+since that flop takes its functional input (X) instead of the chain. Both
+take about a minute together.
+
+**What it does not check.** The simulation has no delays, so it says nothing
+about shift timing, which is left to STA with ``constraints/shift.sdc``. There
+is no capture cycle and no ATPG pattern. The resets stay released, so the
+reset paths in test mode, and the clock gates with ``scan_en`` low, are not
+exercised. Two patterns per chain show connectivity, order and clocking, not
+defects.
+
+Four-state simulation
+---------------------
+
+``make -C tests/xprop check`` simulates the RTL of ``design.json`` in Icarus
+with four-state values and checks that no control output is X or Z after
+reset. Every flop starts at X, as Icarus leaves it. The SRAMs are the PDK's
+models (with ``FUNCTIONAL``) and the clock gate is the PDK's
+``sg13g2_slgcp_1`` model. The work folder is ``build/xprop_work``.
+
+The clocks are those of the testbench (``clk`` at 9.0909 ns, ``reg_clk`` at
+20 ns and 3.7 ns late), and every input is known from time 0. Both resets are
+held low for 200 ns with the clocks running and released together. In the
+2,000 ``clk`` cycles that follow, the host reads ``ID`` (which must read
+0x5057_0001), sets ``ENABLE``, reads ``STATUS``, pulses ``frame_start``
+(skipped, as there is no mesh), reads ``SKIP_COUNT`` and sets ``UPLOAD_REQ``.
+``m_axis_tready`` is low for the first 1,000 cycles and high for the rest,
+``m_axi_arready`` is high and no read data arrive.
+
+=================================================================== ================================
+Outputs                                                             Must be 0 or 1
+=================================================================== ================================
+``m_axi_arvalid``, ``m_axi_rready``                                 every ``clk`` cycle
+``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``                every ``clk`` cycle
+``m_axi_arcache``, ``m_axi_arprot``                                 every ``clk`` cycle
+``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``               every ``clk`` cycle
+``scan_out``                                                        every ``clk`` cycle
+``m_axi_araddr``                                                    while ``m_axi_arvalid`` is high
+``m_axis_tdata``                                                    while ``m_axis_tvalid`` is high
+``reg_ack``                                                         every ``reg_clk`` cycle
+``reg_rdata``                                                       while ``reg_ack`` is high
+=================================================================== ================================
+
+The read address and the pixel data may be X while their valid is low,
+because AXI4 and AXI4-Stream give them no meaning then, and :doc:`interface`
+makes ``reg_rdata`` valid with the acknowledge. It says nothing of the kind
+for ``m_axis_tuser`` and ``m_axis_tlast``, so both are checked in every cycle.
+
+**Icarus and the RTL.** Icarus 13 cannot elaborate the RTL as written. It
+rejects a variable index into the outer dimension of a packed array that is
+followed by a second select, in five places:
+
+============================== ======================================================
+Line                           Select
+============================== ======================================================
+``tile_cache.sv:283``          ``tile_col[t % 2][SLOT_BITS-1:0]`` (and ``tile_row``)
+``tile_cache.sv:443``          ``check_col[t % 2][7:SLOT_BITS]``
+``tile_cache.sv:782``          ``bank_pixels[capture_pixel_bank[p]][capture_pixel_half[p]]``
+``tile_cache_fill.sv:218``     ``entry_last[b][queue_head[b]]``
+``tile_cache_fill.sv:219``     ``burst_banks_done[entry_burst[b][queue_head[b]]][b]``
+============================== ======================================================
+
+Each is reported as ``A reference to a net or variable (`t') is not allowed
+in a constant expression``, with the name of the index, followed by ``Array
+index expressions must be constant here`` (11 errors in all). Line 219 is reported only once 218 is rewritten. The check
+prints the errors and fails, and then simulates a copy in the work folder in
+which ``sim_copy.py`` rewrites the five selects as shifts or a ``case``. Each
+rewrite gives the same value, and X in an index still gives X or no write.
+The rewritten copy passes all twelve runs of the testbench in Verilator. Icarus has no concurrent
+assertions, so the RTL's own properties are left out.
+
+**Results.** On the current RTL the simulation fails on two outputs:
+
+================= ====================== =====================================
+Output            Cycles with X          Source
+================= ====================== =====================================
+``m_axis_tuser``  all 2,000 after reset  ``win_sof`` of the tile cache
+``m_axis_tlast``  all 2,000 after reset  ``win_eob`` of the tile cache
+================= ====================== =====================================
+
+The tile cache's window flags have no reset and load only when a window
+leaves the cache, so they hold their power-up X until the first frame. The
+filter's frame flags have no reset either, and they shift the X along in
+every cycle the idle pipeline advances. While ``m_axis_tvalid`` is low the
+output register of ``stream_out`` reloads the sidebands from the filter in
+every cycle, so ``m_axis_tuser`` and ``m_axis_tlast`` stay X until the first
+pixel reaches the output. A reset on these flags, or sidebands held low while
+the output is not valid, would remove the X. Neither has been tried. Every
+other output is known from the first cycle after reset. The check takes
+about 2 s.
+
+**Checking the check.** ``make -C tests/xprop check-bad`` removes the reset of
+``m_axis_tvalid`` in a copy of ``stream_out.sv`` and passes only when the check
+reports that output. It does: ``m_axis_tvalid`` is X in 1,001 cycles, until
+``m_axis_tready`` rises and the register reloads.
+
+**What it does not check.** The window holds register accesses and an idle
+engine only, with no mesh upload, frame or read data, so X that appears only
+in a running frame is not seen. X inside the design that does not reach an
+output in the window is not reported. An ``if`` or ``case`` on an X condition
+takes a branch in RTL simulation, so the run can miss X that a netlist would
+carry, and each reset is asserted once only. ``scan_en`` and ``test_mode`` are
+held low.

@@ -204,26 +204,47 @@ module reg_bridge (
 
     // Checks
 
+    // The start state is random, so each side's checks wait until that side
+    // has been through a reset. The flags load nothing that synthesis keeps.
+    logic port_reset_seen = 1'b0;
+    logic core_reset_seen = 1'b0;
+
+    always_ff @(posedge reg_clk or negedge reg_reset_n) begin
+        if (!reg_reset_n) begin
+            port_reset_seen <= 1'b1;
+        end else begin
+            port_reset_seen <= port_reset_seen;
+        end
+    end
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            core_reset_seen <= 1'b1;
+        end else begin
+            core_reset_seen <= core_reset_seen;
+        end
+    end
+
     // Held words load only while the request level is low
-    assert property (@(posedge reg_clk)
+    assert property (@(posedge reg_clk) disable iff (!port_reset_seen || !reg_reset_n)
         !(launch && (port_req_q || ack_seen)));
 
     // No acknowledge while the core is seen in reset
-    assert property (@(posedge reg_clk)
+    assert property (@(posedge reg_clk) disable iff (!port_reset_seen || !reg_reset_n)
         !(answer && !core_up));
 
-    assert property (@(posedge reg_clk)
+    assert property (@(posedge reg_clk) disable iff (!port_reset_seen || !reg_reset_n)
         !(port_req_q && acked_q));
 
     // Core copy and read data load only while the acknowledge level is low
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!core_reset_seen || !core_reset_n)
         !((start || finish) && core_ack_q));
 
     // The register file answers only an outstanding access
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!core_reset_seen || !core_reset_n)
         !(access_done && !busy_q));
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!core_reset_seen || !core_reset_n)
         !(access_valid && !busy_q));
 
 endmodule

@@ -868,44 +868,55 @@ module tile_cache #(
     // ------------------------------------------------------------------
     // Checks
 
+    // The start state is random, so the checks wait for the first reset.
+    // Neither flag loads anything that synthesis keeps.
+    logic reset_seen = 1'b0;
     logic checks_on;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             checks_on <= 1'b0;
         end else begin
-            checks_on <= 1'b1;
+            checks_on <= reset_seen;
         end
     end
 
     // A request passes only on present tiles, never on a filling slot.
     for (genvar t = 0; t < 4; t++) begin : g_tile_checks
-        assert property (@(posedge clk) disable iff (!checks_on)
+        assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
             !(pass && check_need[t] && look_state[t] != SLOT_PRESENT));
     end
 
     // A burst in flight always belongs to a filling slot, so no slot can
     // read as present while beats for it are still on the way.
     for (genvar e = 0; e < 4; e++) begin : g_burst_checks
-        assert property (@(posedge clk) disable iff (!checks_on)
+        assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
             !(burst_busy[e] && slot_state[done_slot[e]] != SLOT_FILLING));
     end
 
     // A queued beat only ever goes into a slot that is still filling, so a
     // slot turns present only once all of its beats are written.
     for (genvar b = 0; b < 4; b++) begin : g_queue_checks
-        assert property (@(posedge clk) disable iff (!checks_on)
+        assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
             !(queue_valid[b] && slot_state[queue_addr[b][SLOT_BITS+2:3]] != SLOT_FILLING));
     end
 
     // Fills only start on slots with no burst in flight.
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
         !(fill_start && slot_state[fill_slot] == SLOT_FILLING));
 
     // Stage 3 always moves on, and the skid never overflows.
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
         !(access_valid && capture_valid && !capture_leave));
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
         !(skid_load && skid_valid && !win_from_skid));
 
     // A replayed request never misses again.
@@ -924,7 +935,7 @@ module tile_cache #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
         !(miss && missed_before && check_index == missed_index));
 
     // A miss never has more requests to replay than the buffer keeps.
@@ -933,7 +944,7 @@ module tile_cache #(
     assign replay_count = (write_index >= check_index) ? write_index - check_index
                                                     : write_index + 4'(REPLAY_DEPTH) - check_index;
 
-    assert property (@(posedge clk) disable iff (!checks_on)
+    assert property (@(posedge clk) disable iff (!reset_seen || !checks_on)
         !(miss && replay_count > 4'(REPLAY_DEPTH)));
 
 endmodule

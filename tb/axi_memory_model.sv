@@ -1,6 +1,25 @@
 `timescale 1ns/1ps
 // AXI4 read memory holding the two tiled test images
-module axi_memory_model (
+
+// Test image pixel (x, y) of variant v, also used to predict generated meshes
+package test_image_pkg;
+    localparam int FRAME_WIDTH = 1920;
+    localparam int FRAME_HEIGHT = 1080;
+
+    function automatic logic [31:0] image_pixel(int x, int y, int variant);
+        int red;
+        int green;
+        int blue;
+        red = (3 * x + 5 * y + 101 * variant) % 1024;
+        green = ((x >> 1) ^ (7 * y)) % 1024;
+        blue = (x * y + 17 + 53 * variant) % 1024;
+        return {2'b00, red[9:0], green[9:0], blue[9:0]};
+    endfunction
+endpackage
+
+module axi_memory_model
+    import test_image_pkg::*;
+(
     input  logic        clk,
     input  logic        rst_n,
 
@@ -70,16 +89,6 @@ module axi_memory_model (
         random_state ^= random_state >> 17;
         random_state ^= random_state << 5;
         return random_state;
-    endfunction
-
-    function automatic logic [31:0] image_pixel(int x, int y, int variant);
-        int red;
-        int green;
-        int blue;
-        red = (3 * x + 5 * y + 101 * variant) % 1024;
-        green = ((x >> 1) ^ (7 * y)) % 1024;
-        blue = (x * y + 17 + 53 * variant) % 1024;
-        return {2'b00, red[9:0], green[9:0], blue[9:0]};
     endfunction
 
     function automatic int image_of(logic [31:0] address);

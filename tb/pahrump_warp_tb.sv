@@ -32,10 +32,14 @@ module pahrump_warp_tb;
     localparam logic [31:0] AXI_ERROR     = 32'h8;
 
     localparam int MESH_POINTS = 2331;
+    localparam int MESH_COLUMNS = 63;
+    localparam int MESH_ROWS = 37;
     localparam int PROBE_POINT = 1000;
     localparam int STORE_BITS = 32768;
     localparam int DECODE_CODES = 504;
     localparam int DECODE_SLACK = 16;
+    localparam int SATURATED_BITS = 65535;
+    localparam int PATCH_ROW_PIXELS = 61440;
     localparam logic [1:0]  SLVERR = 2'b10;
     localparam logic [1:0]  DECERR = 2'b11;
     localparam logic [31:0] IMAGE0 = 32'h1000_0000;
@@ -251,6 +255,7 @@ module pahrump_warp_tb;
     task automatic load_mesh(input string name);
         int    file;
         int    count;
+        int    rule_bits;
         string text;
         string verdict;
         logic [31:0] value;
@@ -300,15 +305,114 @@ module pahrump_warp_tb;
         if (mesh_fits_expected != (mesh_bits_expected <= STORE_BITS))
             fail($sformatf("%s: %0d bits disagrees with its verdict", case_file(name, "bits"),
                            mesh_bits_expected));
+        rule_bits = mesh_code_bits();
+        if (rule_bits != mesh_bits_expected)
+            fail($sformatf("%s: %0d bits, the coding rules give %0d", case_file(name, "bits"),
+                           mesh_bits_expected, rule_bits));
+    endtask
+
+    // Signed Exp-Golomb length of one value
+    function automatic int code_length(input int value);
+        int mapped;
+        int zeros;
+        mapped = value > 0 ? 2 * value - 1 : -2 * value;
+        zeros = 0;
+        while (((mapped + 1) >> (zeros + 1)) != 0)
+            zeros++;
+        return 2 * zeros + 1;
+    endfunction
+
+    // Code stream length of mesh_words under the coding rules, y and x alike.
+    // The loops run over whole meshes, since Verilator unrolls short loops.
+    function automatic int mesh_code_bits();
+        int          bits;
+        int          point [MESH_POINTS];
+        int          shift [MESH_POINTS];
+        int          above;
+        int          column;
+        int          row;
+        int          step;
+        int          predicted;
+        int          value;
+        logic [31:0] word;
+        bits = 0;
+        for (int component = 0; component < 2; component++) begin
+            for (int index = 0; index < MESH_POINTS; index++) begin
+                word = mesh_words[index];
+                column = index % MESH_COLUMNS;
+                row = index / MESH_COLUMNS;
+                point[index] = component == 0 ? int'($signed(word[31:16])) : int'($signed(word[15:0]));
+                shift[index] = point[index] - ((component == 0 ? row : column) - 1) * 512;
+            end
+
+            // Even points against the row above, odd points against their neighbours
+            for (int index = 0; index < MESH_POINTS; index++) begin
+                column = index % MESH_COLUMNS;
+                if (column % 2 == 0) begin
+                    above = index >= MESH_COLUMNS ? shift[index - MESH_COLUMNS] : 0;
+                    step = shift[index] - above;
+                    if (column == 0) begin
+                        value = step;
+                    end else begin
+                        above = index >= MESH_COLUMNS ? shift[index - MESH_COLUMNS - 2] : 0;
+                        value = step - (shift[index - 2] - above);
+                    end
+                end else begin
+                    if (column == 1 || column == MESH_COLUMNS - 2)
+                        predicted = (point[index - 1] + point[index + 1] + 1) >>> 1;
+                    else
+                        predicted = (-point[index - 3] + 9 * point[index - 1] + 9 * point[index + 1]
+                                     - point[index + 3] + 8) >>> 4;
+                    value = point[index] - predicted;
+                end
+                bits += code_length(value);
+            end
+        end
+        return bits;
+    endfunction
+
+    // Mesh of a whole-pixel mapping: output (X, Y) reads source pixel
+    // (x_sign X + x_offset, y_sign Y + y_offset). Catmull-Rom reproduces a
+    // linear mesh exactly, so every coordinate is a whole pixel.
+    task automatic make_linear_mesh(input int x_sign, input int x_offset, input int y_sign,
+                                    input int y_offset);
+        int x;
+        int y;
+        for (int index = 0; index < MESH_POINTS; index++) begin
+            x = x_sign * (index % MESH_COLUMNS - 1) * 512 + 16 * x_offset;
+            y = y_sign * (index / MESH_COLUMNS - 1) * 512 + 16 * y_offset;
+            if (x < -32768 || x > 32767 || y < -32768 || y > 32767)
+                fail($sformatf("point %0d of the linear mesh outside 12.4", index));
+            mesh_words[index] = {y[15:0], x[15:0]};
+        end
+        mesh_bits_expected = mesh_code_bits();
+        mesh_fits_expected = mesh_bits_expected <= STORE_BITS;
+    endtask
+
+    // Points at both ends of the range in a checkerboard, so that nearly
+    // every code is long and the bit count passes the 16 bits of MESH_BITS
+    task automatic make_alternating_mesh();
+        for (int index = 0; index < MESH_POINTS; index++)
+            mesh_words[index] = (index % MESH_COLUMNS + index / MESH_COLUMNS) % 2 ? 32'h7FFF_7FFF
+                                                                                 : 32'h8000_8000;
+        mesh_bits_expected = mesh_code_bits();
+        mesh_fits_expected = mesh_bits_expected <= STORE_BITS;
+        if (mesh_bits_expected <= SATURATED_BITS)
+            fail($sformatf("alternating mesh has only %0d bits", mesh_bits_expected));
     endtask
 
     // Mesh upload through MESH_DATA, with the commit checked against NAME.bits
     task automatic upload_mesh(input string name);
+        load_mesh(name);
+        upload_points(name);
+    endtask
+
+    // Upload of mesh_words, checked against the expected bit count
+    task automatic upload_points(input string name);
         logic [31:0] data;
         logic [31:0] control;
         int          polls;
 
-        load_mesh(name);
         read_register(CTRL, control);
         write_register(CTRL, control | UPLOAD_REQ);
 
@@ -346,7 +450,8 @@ module pahrump_warp_tb;
                         mesh_fits_expected ? MESH_VALID : 0, {name, " commit"});
         expect_register(FLAGS, MESH_OVERFLOW, mesh_fits_expected ? 0 : MESH_OVERFLOW,
                         {name, " MESH_OVERFLOW"});
-        expect_register(MESH_BITS, '1, mesh_bits_expected > 65535 ? 65535 : mesh_bits_expected,
+        expect_register(MESH_BITS, '1,
+                        mesh_bits_expected > SATURATED_BITS ? SATURATED_BITS : mesh_bits_expected,
                         {name, " MESH_BITS"});
         if (upload_extra_point) begin
             expect_register(FLAGS, MESH_REJECT, MESH_REJECT, {name, " point beyond the last"});
@@ -368,6 +473,12 @@ module pahrump_warp_tb;
     task automatic start_frame(input string name, input int compare, input logic [31:0] base,
                                input bit write_base = 1);
         u_stream.load(case_file(name, "expect"));
+        arm_frame(name, compare, base, write_base);
+    endtask
+
+    // Frame start with the stream checker already loaded or mapped
+    task automatic arm_frame(input string name, input int compare, input logic [31:0] base,
+                             input bit write_base = 1);
         if (write_base)
             write_register(SRC_BASE, base);
         u_memory.allowed_base = base;
@@ -499,6 +610,23 @@ module pahrump_warp_tb;
         expect_clean_frame(name);
     endtask
 
+    // Border case, then a mesh mirrored top to bottom whose first lines lie
+    // below the frame and whose first columns lie left of it
+    task automatic run_border();
+        run_single("border", 40);
+
+        apply_reset(1, 0);
+        expect_register(STATUS, '1, 0, "after core reset");
+        make_linear_mesh(1, -40, -1, 1100);
+        upload_points("mirrored");
+        write_register(CTRL, ENABLE);
+        u_stream.map(1, -40, -1, 1100, 1);
+        arm_frame("mirrored", 8192, IMAGE1);
+        wait_pixels(8192);
+        report_counters("mirrored");
+        expect_clean_frame("mirrored");
+    endtask
+
     // Identity mesh with three tiles answering with errors
     task automatic run_axi_error();
         u_memory.set_response(1, 0, SLVERR);
@@ -591,6 +719,11 @@ module pahrump_warp_tb;
         expect_register(SKIP_COUNT, '1, 2, "frame start after an overflowed mesh");
         write_register(FLAGS, MESH_OVERFLOW);
         expect_register(FLAGS, '1, 0, "FLAGS after clearing MESH_OVERFLOW");
+
+        // MESH_BITS holds at its top value
+        make_alternating_mesh();
+        upload_points("alternating");
+        write_register(FLAGS, MESH_OVERFLOW);
 
         // Abandoned upload
         write_register(CTRL, ENABLE | UPLOAD_REQ);
@@ -777,6 +910,42 @@ module pahrump_warp_tb;
         expect_register(ID, '1, ID_VALUE, "ID after the sweep");
     endtask
 
+    // rst_n one or four cycles after an acknowledge that the host saw but
+    // still holds reg_req for. The access stays complete and is not run again.
+    task automatic reset_during_hold();
+        int          delays [2] = '{1, 4};
+        logic [31:0] data;
+        logic [31:0] base;
+        reg_access_pkg::outcome_t outcome;
+        string       what;
+
+        foreach (delays[d])
+            for (int write_access = 0; write_access < 2; write_access++) begin
+                what = $sformatf("rst_n %0d cycles into a held %s", delays[d],
+                                 write_access ? string'("write") : string'("read"));
+                write_register(SRC_BASE, IMAGE0);
+                u_host.release_cycles = 24;
+                fork
+                    u_host.access(write_access[0], write_access ? SRC_BASE : ID, IMAGE1, data,
+                                  outcome);
+                    begin
+                        wait (reg_ack);
+                        #(delays[d] * 20ns);
+                        apply_reset(1, 0);
+                    end
+                join
+                u_host.release_cycles = 0;
+                if (outcome != reg_access_pkg::DONE)
+                    fail($sformatf("%s: access ended %s", what, outcome.name()));
+                if (!write_access && data !== ID_VALUE)
+                    fail($sformatf("%s: read returned %h", what, data));
+                read_register(SRC_BASE, base);
+                if (base !== 0)
+                    fail($sformatf("%s: SRC_BASE %h, the access ran again", what, base));
+            end
+        $display("rst_n during a held request: %0d resets", 2 * $size(delays));
+    endtask
+
     // Wait for a burst part-way through its beats, with as many bursts
     // behind it as the design keeps in flight within a few thousand cycles
     task automatic wait_mid_burst();
@@ -816,11 +985,16 @@ module pahrump_warp_tb;
     task automatic run_reset_register();
         logic [31:0] data;
         reg_access_pkg::outcome_t outcome;
+        int          frame_pixels;
+
+        // Two patch rows and two patches, so the mesh rows wrap in the row buffer
+        frame_pixels = 2 * PATCH_ROW_PIXELS + 2048;
 
         sweep_resets(REGISTER_RESET);
         upload_mesh("identity");
         write_register(CTRL, ENABLE);
-        start_frame("identity", 8192, IMAGE0);
+        u_stream.map(1, 0, 1, 0, 0);
+        arm_frame("identity", frame_pixels, IMAGE0);
         wait_pixels(1500);
         fork
             u_host.access(1'b0, STATUS, 0, data, outcome);
@@ -833,7 +1007,8 @@ module pahrump_warp_tb;
         if (outcome != reg_access_pkg::ABORTED)
             fail($sformatf("access through a register-side reset ended %s", outcome.name()));
         expect_register(STATUS, '1, BUSY | MESH_VALID, "first access after the register-side reset");
-        wait_pixels(8192);
+        wait_pixels(frame_pixels);
+        report_counters("identity");
         expect_clean_frame("after the register-side reset");
     endtask
 
@@ -841,6 +1016,7 @@ module pahrump_warp_tb;
     // frame checked pixel for pixel
     task automatic run_reset_core();
         sweep_resets(CORE_RESET);
+        reset_during_hold();
         upload_mesh("identity");
         write_register(CTRL, ENABLE);
         start_frame("identity", 8192, IMAGE0);
@@ -862,6 +1038,16 @@ module pahrump_warp_tb;
         reg_access_pkg::outcome_t outcome;
 
         sweep_resets(BOTH_RESETS);
+
+        // test_mode bypasses the reset synchronizers, and a reset still clears the core
+        write_register(SRC_BASE, IMAGE1);
+        test_mode = 1'b1;
+        apply_reset(1, 1);
+        expect_register(ID, '1, ID_VALUE, "ID in test mode");
+        expect_register(SRC_BASE, '1, 0, "SRC_BASE after both resets in test mode");
+        test_mode = 1'b0;
+        expect_core_cleared("after both resets in test mode");
+
         upload_mesh("identity");
         write_register(CTRL, ENABLE);
         start_frame("identity", 8192, IMAGE0);
@@ -932,7 +1118,7 @@ module pahrump_warp_tb;
             "steep":           run_throughput("steep", "steep_pixels_per_kcycle");
             "backpressure":    run_backpressure();
             "rotzoom":         run_single("rotzoom", 150);
-            "border":          run_single("border", 40);
+            "border":          run_border();
             "axi_error":       run_axi_error();
             "codes":           run_codes();
             "control":         run_control();

@@ -28,11 +28,17 @@ module reg_driver
 
     int timeout_cycles = 200;
 
+    // reg_clk cycles that the host keeps reg_req high after it sees reg_ack
+    int release_cycles = 0;
+
     // Monitor state
     logic   ack_seen = 0;
     logic   ack_before = 0;
     logic   reset_before = 0;
     int     acks = 0;
+
+    realtime core_reset_time = 0;
+    realtime ack_time = 0;
 
     // Set once the power-on reset has acted, as the start state is random
     bit     judging = 0;
@@ -100,6 +106,16 @@ module reg_driver
             end
             waited++;
         end
+
+        // A slow host. The acknowledge stays up while the request does, unless
+        // rst_n takes it away, and then stays down until the request falls.
+        ack_time = $realtime;
+        for (int held = 0; answer == DONE && held < release_cycles && reg_rst_n; held++) begin
+            @(posedge reg_clk);
+            #(SKEW);
+            if (!reg_ack && reg_rst_n && core_reset_time < ack_time)
+                fail($sformatf("reg_ack fell while reg_req was held, address %h", request_address));
+        end
         reg_req = 1'b0;
 
         waited = 0;
@@ -129,8 +145,6 @@ module reg_driver
     endtask
 
     // Handshake rules seen from the port
-    realtime core_reset_time = 0;
-
     always @(negedge rst_n)
         core_reset_time = $realtime;
 

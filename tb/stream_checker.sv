@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 // AXI4-Stream pixel checker against the expected pixels of one case
-module stream_checker (
+module stream_checker
+    import test_image_pkg::*;
+(
     input  logic        clk,
     input  logic        rst_n,
     input  logic [31:0] tdata,
@@ -17,6 +19,15 @@ module stream_checker (
     logic [31:0] expected [MAX_EXPECTED];
     int          expected_count = 0;
     string       expected_name;
+
+    // A generated mesh maps output (X, Y) to source pixel
+    // (x_sign X + x_offset, y_sign Y + y_offset) of one image variant
+    bit          mapped = 0;
+    int          map_x_sign = 1;
+    int          map_x_offset = 0;
+    int          map_y_sign = 1;
+    int          map_y_offset = 0;
+    int          map_variant = 0;
 
     // Frame state
     bit     running = 0;
@@ -43,17 +54,34 @@ module stream_checker (
         $finish;
     endtask
 
-    // Output pixel (X, Y) of stream index n, for messages
-    function automatic string position(int index);
+    // Output pixel (X, Y) of stream index n
+    function automatic int output_x(int index);
+        return 32 * ((index / BLOCK_PIXELS % 240) / 4) + index % 32;
+    endfunction
+
+    function automatic int output_y(int index);
         int block;
-        int patch_row;
-        int column;
-        int line;
         block = index / BLOCK_PIXELS;
-        patch_row = block / 240;
-        column = 32 * ((block % 240) / 4) + index % 32;
-        line = 32 * patch_row + 8 * (block % 4) + (index % BLOCK_PIXELS) / 32;
-        return $sformatf("pixel %0d (x %0d, y %0d)", index, column, line);
+        return 32 * (block / 240) + 8 * (block % 4) + (index % BLOCK_PIXELS) / 32;
+    endfunction
+
+    function automatic string position(int index);
+        return $sformatf("pixel %0d (x %0d, y %0d)", index, output_x(index), output_y(index));
+    endfunction
+
+    // Source pixel of a generated mesh, zero outside the frame
+    function automatic logic [31:0] mapped_pixel(int index);
+        int x;
+        int y;
+        x = map_x_sign * output_x(index) + map_x_offset;
+        y = map_y_sign * output_y(index) + map_y_offset;
+        if (x < 0 || x >= FRAME_WIDTH || y < 0 || y >= FRAME_HEIGHT)
+            return 32'h0;
+        return image_pixel(x, y, map_variant);
+    endfunction
+
+    function automatic logic [31:0] expected_pixel(int index);
+        return mapped ? mapped_pixel(index) : expected[index];
     endfunction
 
     task automatic load(input string path);
@@ -82,11 +110,25 @@ module stream_checker (
             fail($sformatf("%s holds no pixels", path));
         expected_count = count;
         expected_name = path;
+        mapped = 0;
+    endtask
+
+    // Expect the pixels of a generated mesh instead of a file
+    task automatic map(input int x_sign, input int x_offset, input int y_sign, input int y_offset,
+                       input int variant);
+        map_x_sign = x_sign;
+        map_x_offset = x_offset;
+        map_y_sign = y_sign;
+        map_y_offset = y_offset;
+        map_variant = variant;
+        mapped = 1;
+        expected_name = $sformatf("source x = %0d X + %0d, y = %0d Y + %0d of image %0d", x_sign,
+                                  x_offset, y_sign, y_offset, variant);
     endtask
 
     // Arm for a frame, comparing its first pixels with the loaded file
     task automatic start_frame(input int compare);
-        if (compare > expected_count)
+        if (!mapped && compare > expected_count)
             fail($sformatf("%s has %0d pixels, %0d wanted", expected_name, expected_count, compare));
         compare_count = compare;
         pixels = 0;
@@ -130,9 +172,9 @@ module stream_checker (
                     fail($sformatf("tlast %b at %s", tlast, position(pixels)));
                 if (tdata[31:30] !== 2'b00)
                     fail($sformatf("tdata %h has bits 31:30 set at %s", tdata, position(pixels)));
-                if (pixels < compare_count && tdata !== expected[pixels])
+                if (pixels < compare_count && tdata !== expected_pixel(pixels))
                     fail($sformatf("%s is %h, expected %h (%s)", position(pixels), tdata,
-                                   expected[pixels], expected_name));
+                                   expected_pixel(pixels), expected_name));
                 if (pixels == 0)
                     first_cycle = cycle;
                 last_cycle = cycle;
