@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pahrump_warp.toml
 THREADS ?= 8
 
-.PHONY: test test-model test-long model cases early ci
+.PHONY: test test-model test-long model cases coverage early ci own-checks signoff
 
 # The project's test command: reference model, then lock, design, bench and mutants
 test: test-model
@@ -24,11 +24,33 @@ model:
 cases:
 	$(MAKE) -C model cases bits
 
+# Line and branch coverage of the RTL by every bench run
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(THREADS)
+
 include flow/flow.mk
 
 # Constraints on the placed database
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early -j $(THREADS)
 
-# Continuous integration: tests, the flow through placement, early sign-off and the floorplan check
-ci: test place early check-floorplan check-floorplan-bad
+# Continuous integration: tests, coverage, the flow through placement, early sign-off and the floorplan check
+ci: test coverage place early check-floorplan check-floorplan-bad
+
+# The project's own checks of what the command does not measure, each with its failing input
+own-checks:
+	$(MAKE) -C tests/scan check check-bad NETLIST=$(FLOW_BUILD)/6_final.v
+	$(MAKE) -C tests/scan check NETLIST=$(ECO_BUILD)/6_final.v WORK=$(abspath build/scan_work_115)
+	$(MAKE) -C tests/xprop check check-bad
+	$(MAKE) report-utilization report-utilization-bad report-clocks report-clocks-bad
+	$(MAKE) report-clocks FINAL_ODB=$(ECO_BUILD)/6_final.odb REPORTS_DIR=$(ECO_BUILD)/reports
+
+# Both revisions from this checkout to GDS, their views, the whole sign-off of each and the own
+# checks (hours, outside CI). Every part runs, and the target fails if any part failed.
+signoff:
+	$(MAKE) final eco-115 views
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/pahrump_warp -j $(THREADS) || status=1; \
+	signoff run signoff/pahrump_warp_115.toml --out build/signoff/pahrump_warp_115 -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

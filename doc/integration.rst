@@ -1,6 +1,33 @@
 Integration notes
 =================
 
+Pahrump-warp is a flat hard block of 2,118.7 x 1,644.3 um (core 2,058.24 x
+1,583.82 um) with signals on Metal2 to Metal5, pins on Metal2 to Metal4 at
+the die edge, and its supply pins on TopMetal1. TopMetal2 over the block
+belongs to the top level.
+
+Supply
+------
+
+The block's supply pins are vertical TopMetal1 straps, 6 um wide at a
+50.4 um pitch, VDD and VSS alternating 25.2 um apart, inside a 10 um
+TopMetal1 ring. The top level is expected to run horizontal TopMetal2
+straps across the block, one VDD and one VSS every 200 um, VDD at 100 um
+above the lower core edge plus multiples of 200 um and VSS 100 um above each
+VDD strap, and to drop a via stack at every crossing with a TopMetal1 strap of
+the same net. The static drop in sign-off is computed for exactly these feed
+points (``signoff/power_sources.toml``, written from the grid database by
+``scripts/power_sources.tcl``). A top level that feeds less densely must
+recompute the drop.
+
+Resets and the AXI interconnect
+-------------------------------
+
+``rst_n`` is also the ARESETn of the AXI4 read path. The interconnect behind
+``m_axi_*`` must be reset with it, so that no beat of a burst issued before a
+reset arrives after it. ``reg_rst_n`` belongs to the register host. Both
+resets may assert at any time and must be held for at least 200 ns.
+
 Hand-off views
 --------------
 

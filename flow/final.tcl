@@ -1,8 +1,9 @@
 # Final database, DEF and netlist, written before any extraction, then routed timing
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/extract.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/route.odb
+load_stage $build_dir/repair.odb
 global_connect
 
 # Final views
@@ -12,8 +13,8 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
 
 # Routed timing with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+file mkdir $build_dir/final
+extract_corners $build_dir/final
 set timing $build_dir/reports/final_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing
 report_worst_slack -max -digits 3 >> $timing
@@ -21,6 +22,4 @@ report_tns -max -digits 3 >> $timing
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $timing
 report_worst_slack -min -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-puts [format "final: setup WNS %s ns, TNS %s ns, hold WNS %s ns" \
-    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
-    [sta::format_time [sta::worst_slack_cmd min] 3]]
+report_slack "final:"
