@@ -58,3 +58,12 @@ set_input_delay {*}$reg_clock -max [expr {0.50 * $shift_period}] $reg_inputs
 set_input_delay {*}$reg_clock -min 0.0 $reg_inputs
 set_output_delay {*}$reg_clock -max [expr {0.50 * $shift_period}] $reg_outputs
 set_output_delay {*}$reg_clock -min 0.0 $reg_outputs
+
+# Crossings between the clock domains
+# In shift every flop takes its scan input, and each chain stays within one clock, so the
+# functional crossings carry no data. They keep the bound of the functional mode. Timed as
+# synchronous, they would hold the two trees' 2 ns latency difference against hold.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -547,14 +547,15 @@ Line                           Select
 ``tile_cache_fill.sv:219``     ``burst_banks_done[entry_burst[b][queue_head[b]]][b]``
 ============================== ======================================================
 
-Each is reported as ``A reference to a net or variable (`t') is not allowed
-in a constant expression``, with the name of the index, followed by ``Array
-index expressions must be constant here`` (11 errors in all). Line 219 is reported only once 218 is rewritten. The check
-prints the errors and fails, and then simulates a copy in the work folder in
-which ``sim_copy.py`` rewrites the five selects as shifts or a ``case``. Each
-rewrite gives the same value, and X in an index still gives X or no write.
-The rewritten copy passes all twelve runs of the testbench in Verilator. Icarus has no concurrent
-assertions, so the RTL's own properties are left out.
+Each is reported as ``A reference to a net or variable (`t') is not allowed in
+a constant expression``, with the name of the index, followed by ``Array index
+expressions must be constant here`` (11 errors in all). Line 219 is reported
+only once 218 is rewritten. The check prints the errors and fails, and then
+simulates a copy in the work folder in which ``sim_copy.py`` rewrites the five
+selects as shifts or a ``case``. Each rewrite gives the same value, and X in
+an index still gives X or no write. The rewritten copy passes all twelve runs
+of the testbench in Verilator. Icarus has no concurrent assertions, so the
+RTL's own properties are left out.
 
 **Results.** On the current RTL the simulation fails on two outputs:
 

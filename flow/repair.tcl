@@ -117,7 +117,22 @@ foreach net $candidates {
     }
 }
 puts "repair: $split_nets clock nets split with $::split_count buffers"
-detailed_placement
+
+# Some groups lie where the rows are full. Those buffers go to the nearest free sites within
+# 50 um, and only if that fails may routed cells make room.
+if {[catch {detailed_placement -max_displacement 50}]} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
 
 # Electrical limits and timing
 repair_design -match_cell_footprint
