@@ -1,6 +1,7 @@
 # 115 MHz timing ECO on the routed 110 MHz database: resize, buffer and move standard cells only
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/extract.tcl
 set ::clock_tree_built 1
 read_views
 read_db $::env(ECO_START)
@@ -23,22 +24,17 @@ foreach inst [$block getInsts] {
         dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+file mkdir $build_dir/eco
+extract_corners $build_dir/eco
 report_round "start at [sta::format_time [[sta::find_clock clk] period] 4] ns:"
 
 # Repair
-# Fill comes out, so that new and larger cells find room. The clock tree's buffers and every
-# register are left as they are, since the tree is frozen.
+# Fill comes out, so that new and larger cells find room. The clock tree's buffers and dummy
+# loads are left as they are, since the tree is frozen.
 remove_fillers
-foreach inst [$block getInsts] {
-    if {[string match "clkbuf_*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
-        set_dont_touch [$inst getName]
-    }
-}
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
+set_dont_touch [get_cells {clkbuf_* clkload*}]
+# Pin swaps are left out: a swapped pin keeps its cell and place, so its old wires would stay.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 0.03
 
 # Legalise only what changed
@@ -62,47 +58,51 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets whose pins changed or moved are routed again
+# Nets whose cells changed or moved
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
 set touched_nets [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched_nets [$net getName] $net
+            dict set touched_nets [$net getName] 1
         }
     }
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
-        lappend changed $inst
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched_nets [$net getName] $net
-            }
-        }
+
+# Routing again
+# An incremental reroute of the touched nets leaves jogs that the detailed router rejects
+# (DRT-1010), so every signal wire is routed again on the flow's layer budgets, with the
+# placement kept.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/eco_congestion.rpt
 detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # Antennas on the rerouted nets
 set rounds 0
 while {[check_antennas -report_file $build_dir/reports/eco_antennas.rpt] && $rounds < 3} {
+    remove_fillers
     repair_antennas -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
     incr rounds
 }
 
-# Fill and supplies
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # Count of touched instances against the 4% allowed
@@ -123,9 +123,9 @@ set report [open $build_dir/reports/eco_round.rpt w]
 puts $report [format "instances       %8d" $instances]
 puts $report [format "touched         %8d (%.2f%%)" $touched [expr {100.0 * $touched / $instances}]]
 puts $report [format "removed         %8d" $removed]
-puts $report [format "nets rerouted   %8d" [dict size $touched_nets]]
+puts $report [format "nets of touched cells %4d" [dict size $touched_nets]]
 close $report
-puts [format "eco: %d of %d instances touched (%.2f%%), %d nets rerouted" $touched $instances \
+puts [format "eco: %d of %d instances touched (%.2f%%), %d nets on touched cells" $touched $instances \
     [expr {100.0 * $touched / $instances}] [dict size $touched_nets]]
 if {100.0 * $touched / $instances > 4.0} {
     error "eco: the round touched more than 4% of the instances"
@@ -136,7 +136,7 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_corners $build_dir/eco
 report_round "end:"
 set timing $build_dir/reports/eco_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing

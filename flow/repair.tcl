@@ -12,6 +12,7 @@ file mkdir $build_dir/repair
 extract_corners $build_dir/repair
 report_slack "repair: routed"
 
+remove_fillers
 # Every routed cell is locked, so that legalisation moves only new and resized ones.
 set start_cells [dict create]
 foreach inst [$block getInsts] {
@@ -22,9 +23,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-remove_fillers
-global_route -start_incremental
-
 # Clock leaf nets
 # The registers of one cache slot are read all over the cache band, so the net behind a slot's
 # clock gate can reach 1.2 mm and its slew at the far registers 0.4 ns. And the register clock's
@@ -136,7 +134,8 @@ if {[catch {detailed_placement -max_displacement 50}]} {
 
 # Electrical limits and timing
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Pin swaps are left out: a swapped pin keeps its cell and place, so its old wires would stay.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03
 
 # Legalise only what changed
@@ -161,35 +160,35 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets whose pins changed or moved are routed again
-set touched_nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched_nets [$net getName] $net
-        }
+# Routing again
+# An incremental reroute of the touched nets left jogs that the detailed router rejects
+# (DRT-1010). Every signal wire is routed again instead, on the same layer budgets as the
+# global route stage, with the placement kept.
+puts "repair: [llength $changed] cells new, resized or moved"
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "repair: [llength $changed] cells new or resized, [dict size $touched_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/repair_congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/repair_congestion.rpt
 detailed_route -output_drc $build_dir/reports/repair_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # Antennas on the rerouted nets
 set rounds 0
 while {[check_antennas -report_file $build_dir/reports/repair_antennas.rpt] && $rounds < 3} {
+    remove_fillers
     repair_antennas -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     detailed_route -output_drc $build_dir/reports/repair_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
     incr rounds
 }
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/repair_check.rpt
 save_stage repair
