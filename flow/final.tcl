@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/extract.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/repair.odb
+load_stage $build_dir/route.odb
 global_connect
 
 # Supply vias through Metal5

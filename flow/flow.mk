@@ -23,7 +23,7 @@ ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts grt route repair final check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad clean-flow
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -32,7 +32,6 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
-repair: $(FLOW_BUILD)/repair.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 # Content stamps
@@ -66,9 +65,7 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	$(call stamp,$@,,$< $(FLOW_DIR)/grt.tcl)
 $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call stamp,$@,,$< $(FLOW_DIR)/route.tcl)
-$(STAMPS)/repair: $(STAMPS)/route FORCE
-	$(call stamp,$@,,$< $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/extract.tcl)
-$(STAMPS)/final: $(STAMPS)/repair FORCE
+$(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stamp,$@,,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl)
 
 # Synthesis
@@ -103,10 +100,7 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(STAMPS)/grt
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(STAMPS)/route
 	$(OPENROAD) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/route.tcl
 
-$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/repair
-	$(OPENROAD) -log $(FLOW_BUILD)/repair.log $(FLOW_DIR)/repair.tcl
-
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/repair.odb $(STAMPS)/final
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/final.tcl
 
 # GDS from the final DEF, with the cells' and SRAMs' layouts merged in by KLayout.
