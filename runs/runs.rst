@@ -5,15 +5,31 @@ One row for each flow run that decided something. Timing is at the slow
 corner (setup) and the fast corner (hold), with 5% derates and 3%
 uncertainty. Area is standard cells without macros.
 
-======== ======= ========= ========= ========= ========= ======== === ========= =======================
-Run      Commit  Stage     Setup WNS Setup TNS Hold WNS  Overflow DRC Cell area Record
-======== ======= ========= ========= ========= ========= ======== === ========= =======================
-trial-64 54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,282,202 :doc:`trial_synthesis`
-trial-32 54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,136,077 :doc:`trial_synthesis`
-place-1  b4e70bf placement -0.817 ns -166.6 ns -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
-place-2  b4e70bf placement +0.030 ns 0.000 ns  -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
-place-3  66c61fa placement +0.021 ns 0.000 ns  -0.351 ns not run  n/a 914,280   :doc:`placement_repair`
-======== ======= ========= ========= ========= ========= ======== === ========= =======================
+========= ======= ========= ========= ========= ========= ======== === ========= =======================
+Run       Commit  Stage     Setup WNS Setup TNS Hold WNS  Overflow DRC Cell area Record
+========= ======= ========= ========= ========= ========= ======== === ========= =======================
+trial-64  54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,282,202 :doc:`trial_synthesis`
+trial-32  54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,136,077 :doc:`trial_synthesis`
+place-1   b4e70bf placement -0.817 ns -166.6 ns -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
+place-2   b4e70bf placement +0.030 ns 0.000 ns  -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
+place-3   66c61fa placement +0.021 ns 0.000 ns  -0.351 ns not run  n/a 914,280   :doc:`placement_repair`
+cts-1     b48fe83 tree      +0.401 ns 0.000 ns  +0.050 ns not run  n/a 1,072,428 :doc:`first_full_pass`
+grt-1     b48fe83 gl. route +0.125 ns 0.000 ns  +0.008 ns 0        n/a n/a       :doc:`first_full_pass`
+route-1   fc7d564 det.route n/a       n/a       n/a       0        0   n/a       :doc:`first_full_pass`
+place-4   fc7d564 placement +0.015 ns 0.000 ns  -0.354 ns not run  n/a 914,280   :doc:`first_full_pass`
+cts-2     fc7d564 tree      +0.150 ns 0.000 ns  +0.046 ns not run  n/a n/a       :doc:`first_full_pass`
+grt-2     fc7d564 gl. route +0.067 ns 0.000 ns  -0.024 ns 0        n/a n/a       :doc:`first_full_pass`
+signoff-1 1f65828 sign-off  -0.985 ns -92.78 ns -1.799 ns 0        0   1,083,456 :doc:`first_full_pass`
+repair-1  d2c5d32 repair    -2.155 ns -495.4 ns -0.395 ns 0        0   n/a       :doc:`first_full_pass`
+========= ======= ========= ========= ========= ========= ======== === ========= =======================
+
+Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
+ran from ``scan_en`` to the register-side flops and was a fault of the flow's
+SDC (:doc:`first_full_pass`). Runs place-4 to grt-2 are the second pass,
+from synthesis, with the stage scripts of fc7d564, and routed with the
+routing script of 1f65828. Sign-off runs read extracted parasitics, the
+others estimate them. Run repair-1 is a post-route repair round that made
+timing worse and was taken out of the flow.
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)
