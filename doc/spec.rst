@@ -467,7 +467,9 @@ clock gates (``clock_gate``) get subtrees of their own behind them.
 
 The SRAM clock pins are taken off the net before the tree is built and hung
 afterwards on the nearest net one level above the leaves. An SRAM is then
-clocked one buffer stage ahead of the registers around it. That time goes to
+clocked ahead of the registers around it, by 0.09 to 0.22 ns at the slow
+corner in the routed design, and bank 2, whose nearest such net is part of a
+balancing delay chain, by 0.74 ns (``make report-clocks``). That time goes to
 the read path, which binds (see "SRAM read path" below), while the macro
 inputs have several nanoseconds of setup to spare. After the tree, the SDC is
 read again so that the port budgets count from the registers' mean clock
