@@ -1,7 +1,9 @@
 # Clock tree: port buffers, register trees for clk and reg_clk, early SRAM taps, timing repair
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/rc.tcl
 load_stage $build_dir/place.odb
+set_signoff_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -177,6 +179,7 @@ detailed_placement
 
 # Port budgets against the built tree
 read_constraints_after_tree
+set_signoff_rc
 estimate_parasitics -placement
 set timing $build_dir/reports/cts_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/reports/cts_pre_repair.rpt

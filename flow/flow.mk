@@ -16,6 +16,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
+# Wire RC of the estimates from the tree stage on: platform, or signoff (flow/rc.tcl)
+export ESTIMATE_RC ?= platform
+
 # Global placement target density (the starting utilization is 56%)
 export PLACE_DENSITY ?= 0.60
 
@@ -60,9 +63,9 @@ $(STAMPS)/pdn: $(STAMPS)/floorplan FORCE
 $(STAMPS)/place: $(STAMPS)/pdn FORCE
 	$(call stamp,$@,$(PLACE_DENSITY),$< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/layout_image.py)
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call stamp,$@,,$< $(FLOW_DIR)/cts.tcl)
+	$(call stamp,$@,$(ESTIMATE_RC),$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/rc.tcl)
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
-	$(call stamp,$@,,$< $(FLOW_DIR)/grt.tcl)
+	$(call stamp,$@,$(ESTIMATE_RC),$< $(FLOW_DIR)/grt.tcl)
 $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call stamp,$@,,$< $(FLOW_DIR)/route.tcl)
 $(STAMPS)/final: $(STAMPS)/route FORCE

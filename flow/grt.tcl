@@ -1,8 +1,10 @@
 # Global routing: layer budgets, antenna repair, timing repair on routed parasitics, fill
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/cts.odb
+set_signoff_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Layer budgets
@@ -22,11 +24,12 @@ puts [format "grt: before repair setup WNS %s ns, TNS %s ns, hold WNS %s ns" \
     [sta::format_time [sta::worst_slack_cmd min] 3]]
 
 # Repair on routed parasitics
-# The setup margin is kept toward the 115 MHz period as in the tree stage, but only what is
-# short here is worked on, since each round reroutes the touched nets.
+# With sign-off's RC, detailed routing and extraction still cost about 0.5 ns against this
+# estimate at the slow corner, so setup is repaired with that much margin. With the
+# platform's, the margin of 0.3 ns is kept toward the 115 MHz period.
 global_route -start_incremental
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -setup -setup_margin [expr {$::env(ESTIMATE_RC) eq "signoff" ? 0.5 : 0.3}] -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
