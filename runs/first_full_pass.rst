@@ -95,10 +95,13 @@ reports it once per net pair. There were 1,092 such crossings.
 Fixes and a failed repair round
 -------------------------------
 
-Two fixes went in and are judged by the second whole run (signoff-2). The
-shift SDC keeps the functional bound on the crossings. The final stage cuts
-each Metal5 strap 1 um clear of the other net's stacks (1,092 cuts), after
-which ``check_power_grid`` finds both nets whole.
+Two fixes went in, and the second whole run (signoff-2, 71 minutes) found
+both good. The shift SDC keeps the functional bound on the crossings, and
+shift hold is now the functional one. The final stage cuts each Metal5 strap
+1 um clear of the other net's stacks (1,092 cuts), after which
+``check_power_grid`` finds both nets whole and routing and LVS pass.
+Signoff-2 failed only slack, clocks and electrical limits, with the figures
+of signoff-1 (setup -0.985 ns on 307 endpoints, hold -0.094 ns).
 
 A repair stage after routing was tried and taken out again (run repair-1).
 It extracted as sign-off does and matched it exactly (-0.985 ns, TNS
@@ -119,13 +122,44 @@ of only the touched nets had before stopped the detailed router on jogs at
 changed pins (``DRT-1010 Unsupported non-orthogonal wire``), with and
 without pin swaps, so the round routed everything again.
 
+Estimates brought to sign-off's RC
+----------------------------------
+
+On the routed database of route-2, the flow's global-route estimate read
++0.067 ns with the platform's RC, -0.041 ns with the vias at 20 ohm, and
+-0.479 ns with the slow corner's capacitance times 1.12 as well, against
+-0.985 ns extracted. The tree and global-route stages now take these figures
+(``flow/rc.tcl``), and global route repairs setup with 0.5 ns of margin for
+the rest of the gap. Run route-3 rebuilt the layout from the placement of
+place-4 with them:
+
+=================================== ============= =============
+Figure                              route-2       route-3
+=================================== ============= =============
+global route, before repair         -0.920 ns     -1.308 ns
+global route, after repair          +0.067 ns     -0.007 ns
+extracted setup WNS, slow           -0.985 ns     -0.668 ns
+extracted setup TNS, slow           -92.77 ns     -2.357 ns
+extracted hold WNS                  -0.057 ns     -0.140 ns
+antenna nets before diodes          1             13
+=================================== ============= =============
+
+The extracted figures are those of the final stage, which extracts as
+sign-off does. Setup is far closer but not met, and hold is worse, since
+hold is still repaired at the tree stage on placement estimates. Sign-off
+read route-3 only for slack, clocks and electrical limits (run signoff-3):
+setup -0.668 ns on 8 endpoints (clock-gate enables of the slot table), hold
+-0.169 ns on 98 endpoints at the fast corner, 27 slew and 15 load misses,
+and the same clock slew and ``reg_clk`` fanout misses as before. The
+variant is built with ``make final ESTIMATE_RC=signoff``; the default flow
+keeps the platform's RC and builds route-2, which signoff-2 read whole.
+
 Next
 ----
 
-* Bring the flow's RC model to sign-off's (via cut resistances, slow-corner
-  capacitance) so that the repairs at placement, tree and global route see
-  the real wires, and repair there with the margin that the routed design
-  needs.
+* Repair hold and the last setup paths on the routed database, with new
+  cells given parasitics, since the post-route round above failed for want
+  of them.
 * Split the spread gated clock nets and the register clock's root in the
   tree stage rather than after routing.
 * The 115 MHz ECO round waits for a 110 MHz database that meets timing.

@@ -21,6 +21,9 @@ cts-2     fc7d564 tree      +0.150 ns 0.000 ns  +0.046 ns not run  n/a n/a      
 grt-2     fc7d564 gl. route +0.067 ns 0.000 ns  -0.024 ns 0        n/a n/a       :doc:`first_full_pass`
 signoff-1 1f65828 sign-off  -0.985 ns -92.78 ns -1.799 ns 0        0   1,083,456 :doc:`first_full_pass`
 repair-1  d2c5d32 repair    -2.155 ns -495.4 ns -0.395 ns 0        0   n/a       :doc:`first_full_pass`
+signoff-2 9c2026b sign-off  -0.985 ns -92.77 ns -0.094 ns 0        0   1,083,456 :doc:`first_full_pass`
+grt-3     c3c49f8 gl. route -0.007 ns -0.007 ns -0.011 ns 0        n/a n/a       :doc:`first_full_pass`
+signoff-3 c3c49f8 sign-off  -0.668 ns -2.357 ns -0.169 ns 0        0   n/a       :doc:`first_full_pass`
 ========= ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -28,7 +31,9 @@ ran from ``scan_en`` to the register-side flops and was a fault of the flow's
 SDC (:doc:`first_full_pass`). Runs place-4 to grt-2 are the second pass,
 from synthesis, with the stage scripts of fc7d564, and routed with the
 routing script of 1f65828. Sign-off runs read extracted parasitics, the
-others estimate them. Run repair-1 is a post-route repair round that made
+others estimate them. Run signoff-2 is the whole run of route-2 with the
+shift SDC and strap fixes, and signoff-3 read route-3 (``ESTIMATE_RC=signoff``,
+from place-4) for slack, clocks and electrical limits only. Run repair-1 is a post-route repair round that made
 timing worse and was taken out of the flow.
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run

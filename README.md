@@ -23,28 +23,33 @@ below and in `signoff/pending`. The RTL is frozen at commit 3631ef1.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 110 MHz, slow corner 1.08 V 125 C, extracted | setup WNS -0.985 ns, 308 endpoints, TNS -92.78 ns (not met) | signoff-1 |
-| Hold | every mode and corner | -0.094 ns func fast (13 endpoints); -1.80 ns shift, fixed in the SDC since | signoff-1 |
+| Core clock | 110 MHz, slow corner 1.08 V 125 C, extracted | setup WNS -0.985 ns, 307 endpoints, TNS -92.77 ns (not met); the `ESTIMATE_RC=signoff` variant gives -0.668 ns on 8 endpoints (TNS -2.357 ns) and hold -0.169 ns | signoff-2; signoff-3, slack only |
+| Hold | every mode and corner | -0.094 ns at the fast corner (13 endpoints), -0.012 ns at the slow corner (1) | signoff-2 |
 | ECO clock | 115 MHz by ECO on the routed database | not run: waits for a 110 MHz database that meets timing | |
-| Sustained rate | 0.95 pixels a cycle, 64 slots, 60-cycle memory | 0.996 (996 a kilocycle) | bench `workload`, signoff-1 |
-| Steepest keystone rate | none stated | 0.939 | bench `steep`, signoff-1 |
-| Size | about 32,000 cells | 47,851 logic cells at synthesis, 67,873 placed cells routed | trial-64, signoff-1 |
-| Outline | about 1.3:1 at 56% starting utilization | 2,058.24 x 1,583.82 um, 55.9% at the floorplan, 61.2% routed | place-4, signoff-1 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (floorplan check, routing check) | place-4, signoff-1 |
-| Clock tree | sharp edges, fanout 8 | 443 ps slew at typical on gated slot clocks (150 allowed); fanout 16 at the reg_clk root | signoff-1 |
-| Static IR drop | 3% per rail | 0.15% VDD, 0.11% VSS, fed at the top level's TopMetal2 crossings | signoff-1 |
-| Power | none stated | 37.9 mW on the workload at typical | signoff-1 |
-| DRC | clean, kit deck with extra rules | clean | signoff-1 |
-| LVS | clean | one VDD to VSS short in the grid, fixed in the final stage since | signoff-1 |
-| Coverage | 90% of lines and branches | 99.34% and 98.94% | signoff-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0% (7 survivors listed in `doc/verification.rst`) | signoff-1 |
-| Equivalence, RTL match, gate simulation | pass | pass | signoff-1 |
-| Scan | 8 chains on clk, 1 on reg_clk, every chain shifts | 8 x 948 or 949 flops and 85; flush and two patterns pass | `make own-checks`, signoff-1 database |
+| Sustained rate | 0.95 pixels a cycle, 64 slots, 60-cycle memory | 0.996 (996 a kilocycle) | bench `workload`, signoff-2 |
+| Steepest keystone rate | none stated | 0.939 | bench `steep`, signoff-2 |
+| Size | about 32,000 cells | 47,851 logic cells at synthesis, 67,873 placed cells routed | trial-64, signoff-2 |
+| Outline | about 1.3:1 at 56% starting utilization | 2,058.24 x 1,583.82 um, 55.9% at the floorplan, 61.2% routed | place-4, signoff-2 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (floorplan check, routing check) | place-4, signoff-2 |
+| Clock tree | sharp edges, fanout 8 | 443 ps slew at typical on gated slot clocks (150 allowed); fanout 16 at the reg_clk root | signoff-2 |
+| Static IR drop | 3% per rail | 0.15% VDD, 0.11% VSS, fed at the top level's TopMetal2 crossings | signoff-2 |
+| Power | none stated | 37.9 mW on the workload at typical | signoff-2 |
+| DRC | clean, kit deck with extra rules | clean | signoff-2 |
+| LVS | clean | clean (signoff-1 found a VDD to VSS short in the grid, now cut in the final stage) | signoff-2 |
+| Coverage | 90% of lines and branches | 99.34% and 98.94% | signoff-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0% (7 survivors listed in `doc/verification.rst`) | signoff-2 |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | signoff-2 |
+| Scan | 8 chains on clk, 1 on reg_clk, every chain shifts | 8 x 948 or 949 flops and 85; flush and two patterns pass | `make -C tests/scan check`, signoff-2 database |
 | No unknown control output after reset | four-state simulation | fails: `m_axis_tuser` and `m_axis_tlast` unknown; Icarus cannot elaborate five selects | `make -C tests/xprop check` |
 
-Run signoff-1 is the whole `signoff run` of the second pass's routed
-database (flow scripts of fc7d564 and 1f65828, RTL of 3631ef1, whose
-netlist equals that of 54effd9).
+Run signoff-2 is the whole `signoff run` (71 minutes) of the second pass's
+routed database, built by the flow of commit 9c2026b from the RTL of
+3631ef1, whose netlist equals that of 54effd9. It ended SIGNOFF FAIL because
+`signoff/pending` was written during the run; its three failing checks, run
+again with `--only` against the committed rows, give OPEN. Its figures are
+recorded in `runs/signoff.csv`. Run signoff-1 read the same routing before the shift SDC
+and grid fixes. Run signoff-3 read only slack, clocks and electrical limits
+of the variant built with `make final ESTIMATE_RC=signoff` (commit c3c49f8).
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. The
 first pass to GDS and its sign-off are in
@@ -76,7 +81,8 @@ Open (each miss with its figure is in `signoff/pending`):
 
 * Setup at 110 MHz: -0.985 ns after extraction. The flow's RC model reads
   the routed wires about 1 ns optimistic, so every repair trusted short
-  wires. A post-route repair round made it worse and was taken out
+  wires. Sign-off's RC in the estimates brings it to -0.668 ns with hold at
+  -0.169 ns; a post-route repair round made it worse and was taken out
   ([runs/first_full_pass.rst](runs/first_full_pass.rst)).
 * Hold at the fast corner (-0.094 ns), slew on the gated slot clocks
   (443 ps), the register clock's root fanout (16), and 19 slew and 12 load
