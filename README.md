@@ -47,8 +47,8 @@ routed database, built by the flow of commit 9c2026b from the RTL of
 3631ef1, whose netlist equals that of 54effd9. It ended SIGNOFF FAIL because
 `signoff/pending` was written during the run; its three failing checks, run
 again with `--only` against the committed rows, give OPEN. Its figures are
-recorded in `runs/signoff.csv`. Run signoff-1 read the same routing before the shift SDC
-and grid fixes. Run signoff-3 read only slack, clocks and electrical limits
+recorded in `runs/signoff.csv`. Run signoff-1 read the same routing before
+the shift SDC and grid fixes. Run signoff-3 read only slack, clocks and electrical limits
 of the variant built with `make final ESTIMATE_RC=signoff` (commit c3c49f8).
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. The
@@ -70,12 +70,13 @@ Closed:
 * RTL freeze at commit 3631ef1. After it, an RTL change needs a reason from
   a report, a review finding or a failing test, named in its commit.
 * The flow from synthesis to GDS in own stages (floorplan, grid, scan,
-  placement, clock tree, global route, detailed route, post-route repair,
-  final), each restartable, with content stamps so that a stage reruns only
+  placement, clock tree, global route, detailed route, final), each
+  restartable, with content stamps so that a stage reruns only
   when its inputs change.
 * Own checks: scan shift simulation of all nine chains, utilization, clock
   latency and skew, the floorplan and scan check, each seen to fail on a bad
-  input. The hand-off views (`make views`).
+  input. The hand-off views (`make views`, built from the database of
+  signoff-2 in 4 minutes at 3 threads).
 
 Open (each miss with its figure is in `signoff/pending`):
 
