@@ -10,7 +10,9 @@ if {[info exists ::PERIOD]} {
     set core_period 9.0909
 }
 create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+# 3% of the period, and never under the 0.2727 ns that the locked clock entry sets for both
+# revisions (3% of 8.6957 ns would be 0.261 ns).
+set_clock_uncertainty -setup [expr {max(0.03 * $core_period, 0.2727)}] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Register clock

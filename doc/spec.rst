@@ -392,7 +392,7 @@ Clocks, resets and modes
 ======= ========= ============================== ============ ==========
 Mode    Clock     Period                         Setup unc.   Hold unc.
 ======= ========= ============================== ============ ==========
-func    clk       9.0909 ns (8.6957 ns in ECO)   3%           50 ps
+func    clk       9.0909 ns (8.6957 ns in ECO)   0.2727 ns    50 ps
 func    reg_clk   20 ns, asynchronous to clk     0.6 ns       50 ps
 shift   both      40 ns                          1.2 ns       50 ps
 ======= ========= ============================== ============ ==========
@@ -564,17 +564,52 @@ The slow-corner clock-to-output of the macros is 6.38 to 6.73 ns for the
 single-port macros and 6.56 to 6.86 ns for the row buffer. With a 5% late
 derate the row buffer takes 7.21 ns. Against 9.0909 ns less 0.273 ns of
 uncertainty that leaves 1.61 ns for wire and the capture register's setup at
-110 MHz, and 1.23 ns at 115 MHz (8.696 less 0.261). That is why no logic sits
+110 MHz, and 1.22 ns at 115 MHz (8.696 less 0.2727, the locked floor). That is why no logic sits
 between a macro output and its capture register, and why the capture
 registers are placed at the pins.
 
 Decoder loop
 ~~~~~~~~~~~~
 
-At 115 MHz the period is 8.696 ns. Less 0.261 ns of uncertainty and divided by
+At 115 MHz the period is 8.696 ns. Less 0.2727 ns of uncertainty and divided by
 the 1.05 late derate, the loop's cells and wires get about 8.0 ns un-derated.
 The RTL is pipelined to that budget everywhere, so the 110 MHz database has
 about 0.4 ns of setup margin to give to the 115 MHz ECO.
+
+ECO plan for 115 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+The 115 MHz revision is the 110 MHz database changed by timing ECO rounds
+(``make eco-115``, each a run of ``eco/eco_round.tcl`` at 8.6957 ns):
+
+* Paths. The rounds work on what misses at 8.6957 ns on the extracted 110 MHz
+  database: the prefetcher's tag compare (``check_bank_addr`` to
+  ``u_prefetch.tile_x``), the slot table's clock-gate enables and the fill
+  queue's full flag through the stall, with the decoder loop held to the budget
+  above. The first round on the closed database of the third pass started at
+  -0.240 ns on 18 endpoints and needed 11 instances.
+* Why 4% is enough. The RTL is pipelined to the 115 MHz budget, so the misses are
+  wire and sizing on a few tens of paths, not logic depth. 4% of the placed
+  instances is about 2,750 cells, two orders of magnitude above what a round has
+  needed. The round's record fails above 4%, counted over every round together
+  against the 110 MHz database.
+* What stays. RTL and netlist function (proved by ``signoff run
+  signoff/pahrump_warp_115.toml --only equiv,frozen`` on each round), macros,
+  pins, the power grid and the clock tree. The rounds size, buffer and move
+  standard cells only. Register and clock-gate masters are taken out of use, the
+  tree's cells and nets are marked do-not-touch for the round, and a clock net
+  whose pins would change stops the round.
+* Wires. Only nets whose pins, cells or places changed lose their wires. While
+  the detailed router runs, every other routed net is held as a special net with
+  its wire copied into special shapes, so the router neither takes it up nor
+  routes over it; afterwards the nets are ordinary again with their own wires.
+  The round's record compares every net's wire before and after and fails on a
+  changed clock net, on any other net the router took up, on a stale wire of a
+  moved cell and on a routing violation found by the router's checker in the real
+  wires afterwards.
+* Frozen layout. ``make check-frozen`` compares the macros' places and
+  orientations, the Metal5 straps and the supply nets' wires on every layer
+  between the 110 MHz database and the last round's.
 
 Fill bandwidth
 ~~~~~~~~~~~~~~

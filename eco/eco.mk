@@ -2,21 +2,23 @@
 
 ECO_DIR := $(PROJECT_ROOT)/eco
 ECO_SCRIPTS := $(ECO_DIR)/eco_round.tcl $(ECO_DIR)/eco_measure.tcl $(ECO_DIR)/eco_wires.tcl \
-    $(ECO_DIR)/eco_record.py $(FLOW_DIR)/load.tcl $(FLOW_DIR)/rc.tcl $(FLOW_DIR)/extract.tcl $(FLOW_SDC)
+    $(ECO_DIR)/eco_record.py $(ECO_DIR)/closure_edits.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/rc.tcl $(FLOW_DIR)/extract.tcl $(FLOW_SDC)
 
-# One round: folder, period, start, output and label
-eco_round = FLOW_BUILD=$(1) PERIOD=$(2) ECO_START=$(3) ECO_OUT=$(4) ECO_LABEL=$(5) \
+# One round: folder, period, start, output, label and the round's own edits (none if empty)
+eco_round = FLOW_BUILD=$(1) PERIOD=$(2) ECO_START=$(3) ECO_OUT=$(4) ECO_LABEL=$(5) ECO_EDITS=$(6) \
     $(OPENROAD) -log $(1)/$(5).log $(ECO_DIR)/eco_round.tcl
 
 .PHONY: eco-closure eco-115 eco-check-bad
 
 # 110 MHz closure round
 # It takes the routed database of the route stage and leaves route_eco.odb for the final stage.
+# Its edits (closure_edits.tcl) mend the clock edges, port-register skew and SRAM pins that the
+# routed tree and repair left; the 115 MHz rounds have none and keep every clock net.
 eco-closure: $(FLOW_BUILD)/route_eco.odb
 
 $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.odb $(ECO_SCRIPTS)
 	@mkdir -p $(FLOW_BUILD)/reports
-	$(call eco_round,$(FLOW_BUILD),$(PERIOD),$<,$@,closure)
+	$(call eco_round,$(FLOW_BUILD),$(PERIOD),$<,$@,closure,$(ECO_DIR)/closure_edits.tcl)
 
 # 115 MHz revision
 # Rounds of the same stage on the final 110 MHz database. Each round's result stands as

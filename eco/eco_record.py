@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--before", help="folder of the extracted figures before the round")
     parser.add_argument("--after", help="folder of the extracted figures after the round")
     parser.add_argument("--rerouted", help="nets whose wires the round took out and routed again")
+    parser.add_argument("--clock-edits", help="clock nets that the round's own edits changed")
     parser.add_argument("--drc", type=int, default=0, help="routing violations left")
     parser.add_argument("--antennas", type=int, default=0, help="antenna violations left")
     parser.add_argument("--limit", type=float, default=4.0, help="touched instances, percent")
@@ -126,11 +127,17 @@ def main():
                      if name not in end_nets or end_nets[name][3] != start_nets[name][3]
                      or end_wires.get(name) != start_wires.get(name)]
 
+    edited = set(Path(args.clock_edits).read_text().split()) if args.clock_edits else set()
+    clock_edited = [name for name in clock_changed if name in edited]
+    clock_changed = [name for name in clock_changed if name not in edited]
+
     failures = []
     if touched_pct > args.limit:
         failures.append(f"the round touched {touched} instances, {touched_pct:.2f}% of {placed} (at most {args.limit:g}%)")
     if clock_changed:
         failures.append(f"{len(clock_changed)} clock nets changed, first {', '.join(clock_changed[:5])}")
+    if collateral:
+        failures.append(f"{len(collateral)} nets outside the round's changes were routed again, first {', '.join(collateral[:5])}")
     if stale:
         failures.append(f"{len(stale)} nets on moved or resized cells kept their old wires, first {', '.join(stale[:5])}")
     if unrouted:
@@ -152,7 +159,8 @@ def main():
               f"  {'  others the router took up':<28}{len(collateral):>8}",
               f"  {'new':<28}{len(new_nets):>8}",
               f"  {'removed':<28}{len(gone_nets):>8}",
-              f"  {'clock nets':<28}{len(clock_nets):>8}   {len(clock_changed)} changed",
+              f"  {'clock nets':<28}{len(clock_nets):>8}   {len(clock_changed)} changed"
+              + (f", {len(clock_edited)} more by the round's clock edits" if clock_edited else ""),
               f"  {'routing violations':<28}{args.drc:>8}",
               f"  {'antenna violations':<28}{args.antennas:>8}", ""]
     if args.before and args.after:
@@ -178,7 +186,7 @@ def main():
 
     with open(args.changes, "w") as changes:
         for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
-                            ("rerouted", rerouted), ("collateral", collateral), ("clock_changed", clock_changed),
+                            ("rerouted", rerouted), ("collateral", collateral), ("clock_changed", clock_changed), ("clock_edited", clock_edited),
                             ("stale", stale)):
             for name in names:
                 changes.write(f"{kind}\t{name}\n")

@@ -58,12 +58,75 @@ proc flow_slack {label} {
         [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3]]
 }
 
+# Detailed routing of the touched nets only
+# Every other net with a wire is held as a special net while the router runs (eco_wires.tcl), so
+# the router can neither take it up nor route over it. Nets whose pins changed since the start,
+# new nets and nets the round took the wire of are the ones routed.
 proc route_nets {} {
-    detailed_route \
-        -output_drc $::work/route_drc.rpt \
-        -droute_end_iter 64 \
-        -or_seed 42 \
-        -verbose 1
+    set block [ord::get_db_block]
+    set routed [dict create]
+    foreach net $::reroute {
+        dict set routed [$net getName] 1
+    }
+    set held_candidates {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $routed $name] || ![dict exists $::start_pins $name]
+                || [dict get $::start_pins $name] ne [net_pins $net]} {
+            continue
+        }
+        lappend held_candidates $net
+    }
+    set start [clock seconds]
+    set held [hold_nets $held_candidates]
+    puts "eco: [llength $held] nets held as special wires in [expr {[clock seconds] - $start}] s"
+    set failed [catch {
+        detailed_route \
+            -output_drc $::work/route_drc.rpt \
+            -droute_end_iter 64 \
+            -or_seed 42 \
+            -verbose 1
+    } result]
+    release_nets $held
+    if {$failed} {
+        error $result
+    }
+}
+
+# Routing violations in the real wires, once the held nets are ordinary again: the router's own
+# checker over the area of the routed nets, 20 um round each.
+proc check_routed {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box {}
+    foreach net $::reroute {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set bbox [$net getTermBBox]
+        set r [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {![llength $box]} {
+            set box $r
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $r 0])}] [expr {min([lindex $box 1], [lindex $r 1])}] \
+                [expr {max([lindex $box 2], [lindex $r 2])}] [expr {max([lindex $box 3], [lindex $r 3])}]]
+        }
+    }
+    if {![llength $box]} {
+        return 0
+    }
+    set margin [expr {20 * $dbu}]
+    set die [$block getDieArea]
+    set box [list [expr {max([$die xMin], [lindex $box 0] - $margin)}] [expr {max([$die yMin], [lindex $box 1] - $margin)}] \
+        [expr {min([$die xMax], [lindex $box 2] + $margin)}] [expr {min([$die yMax], [lindex $box 3] + $margin)}]]
+    drt::check_drc -box $box -output_file $::work/check_drc.rpt -marker_name eco_check
+    set count [[$block findMarkerCategory eco_check] getMarkerCount]
+    puts [format "eco: %d routing violations in the real wires over %.0f x %.0f um" $count \
+        [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}]]
+    return $count
 }
 
 # Start figures
@@ -112,6 +175,28 @@ read_spef -corner slow $work/before/slow.spef
 read_spef -corner fast $work/before/fast.spef
 flow_slack "start"
 
+# Edits of the round's own, ahead of the repairs (the 110 MHz closure round: clock nets with too
+# slow an edge, port registers outside sign-off's skew window, SRAM pins at their limits). The
+# script names in ::edited_clock_nets the clock nets whose wires it changes; those alone may change.
+set ::edited_clock_nets {}
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    global_route -start_incremental
+    source $::env(ECO_EDITS)
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    read_spef -corner slow $work/before/slow.spef
+    read_spef -corner fast $work/before/fast.spef
+    # The port budgets follow the tree, so the constraints are read again on the edited one.
+    read_constraints_after_tree
+    set_signoff_rc
+    read_spef -corner slow $work/before/slow.spef
+    read_spef -corner fast $work/before/fast.spef
+    flow_slack "edited"
+}
+set channel [open $work/edited_clock_nets.txt w]
+puts $channel [join $::edited_clock_nets "\n"]
+close $channel
+
 # Frozen clock network
 # Clock nets and the tree's own cells are not touched. A register or clock gate on a clock net
 # keeps its master, since a new one would move its clock pin, but its data pins may be buffered,
@@ -119,6 +204,7 @@ flow_slack "start"
 set frozen_nets {}
 set frozen_cells {}
 set register_families {}
+set clock_nets [lmap net $clock_nets {expr {[lsearch -exact $::edited_clock_nets [$net getName]] < 0 ? $net : [continue]}}]
 foreach net $clock_nets {
     if {![$net isDoNotTouch]} {
         $net setDoNotTouch 1
@@ -149,6 +235,9 @@ foreach net $clock_nets {
     }
 }
 set register_families [lsort -unique $register_families]
+if {[info exists ::edit_cells]} {
+    lappend frozen_cells {*}$::edit_cells
+}
 set_dont_use $register_families
 puts "eco: [llength $clock_nets] clock nets and [llength $frozen_cells] tree cells frozen,\
     register families out of use: [join $register_families]"
@@ -229,11 +318,6 @@ puts "eco: [dict size $changed_cells] cells new, resized or moved, [llength $rer
 global_route -end_incremental -congestion_report_file $work/congestion.rpt
 
 # Routing
-# The clock nets' wires are FIXED while the detailed router runs. It would otherwise take up and
-# route again every net, clock nets included, around each violation of its first passes.
-foreach net $clock_nets {
-    recode_wire $net FIXED
-}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 if {[llength $reroute]} {
     route_nets
@@ -261,10 +345,7 @@ while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
     incr rounds
 }
 set antennas [check_antennas -report_file $work/antennas.rpt]
-set drc [drt::detailed_route_num_drvs]
-foreach net $clock_nets {
-    recode_wire $net ROUTED
-}
+set drc [check_routed]
 global_connect
 
 # The frozen marks are for this session only.
@@ -287,7 +368,7 @@ set report $build_dir/reports/eco_$label.rpt
 set failed [catch {
     exec python3 $eco_dir/eco_record.py --label $label --period $::env(PERIOD) --start-odb $start_odb \
         --start $work/start.snapshot --end $work/end.snapshot --before $work/before --after $work/after \
-        --rerouted $work/rerouted.txt --drc $drc --antennas $antennas --report $report \
+        --rerouted $work/rerouted.txt --clock-edits $work/edited_clock_nets.txt --drc $drc --antennas $antennas --report $report \
         --changes $work/changes.txt 2>@1
 } record]
 puts $record

@@ -70,72 +70,137 @@ proc write_snapshot {path} {
     close $channel
 }
 
-# The net's wire encoded again, path for path, with every path of the given type. The detailed
-# router neither takes up nor rewrites a net whose first path is FIXED, so the clock nets are
-# held this way while it runs. With ROUTED the encoding comes back bit for bit.
-proc recode_wire {net type} {
+# Held wires
+# The detailed router neither sees nor checks a wire whose first path is FIXED: it treats the net
+# as settled and leaves its shapes out of its workers, so a round that held the clock nets so
+# routed signal wires over them (six Metal2 shorts at sign-off, none in the router's count).
+# A special net's shapes are fixed obstacles that the router checks against, and it never
+# routes such a net. So while it runs, each held net is made special with its wire copied shape
+# for shape into a special wire, and its own wire is left in place, unread. Afterwards the copies
+# go and the net is ordinary again, with the wire it had.
+proc held_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return
+        return {}
     }
+    set shapes {}
     set decoder [odb::dbWireDecoder]
-    set steps {}
     $decoder begin $wire
+    set layer ""
+    set width 0
+    set last {}
+    set points [dict create]
     set op [$decoder next]
     while {$op != $odb::dbWireDecoder_END_DECODE} {
-        set id [$decoder getJunctionId]
         switch -- $op {
             0 - 1 - 2 - 3 {
                 set layer [$decoder getLayer]
-                set junction [expr {$op == 0 ? "" : [$decoder getJunctionValue]}]
-                set rule {}
+                set width [$layer getWidth]
                 if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
                     $decoder next
-                    set rule [list [$decoder getRule]]
+                    set rule [$decoder getRule]
+                    if {$rule ne "NULL" && [$rule getWidth] > 0} {
+                        set width [$rule getWidth]
+                    }
                 }
-                lappend steps [list path $op $layer $junction $rule]
+                set last {}
+                if {$op != 0} {
+                    # A junction's path starts at the junction's point.
+                    set last [list {*}[dict get $points [$decoder getJunctionValue]] -1]
+                }
             }
-            4 { lappend steps [list point $id {*}[$decoder getPoint]] }
-            5 { lappend steps [list point $id {*}[$decoder getPoint_ext]] }
-            6 { lappend steps [list via $id [$decoder getVia]] }
-            7 { lappend steps [list techvia $id [$decoder getTechVia]] }
+            4 - 5 {
+                if {$op == 5} {
+                    lassign [$decoder getPoint_ext] x y ext
+                } else {
+                    lassign [$decoder getPoint] x y
+                    set ext -1
+                }
+                if {[llength $last] == 3} {
+                    lassign $last px py pext
+                    if {$px != $x || $py != $y} {
+                        set half [expr {$width / 2}]
+                        set e0 [expr {$pext < 0 ? $half : $pext}]
+                        set e1 [expr {$ext < 0 ? $half : $ext}]
+                        if {$py == $y} {
+                            lassign [expr {$px < $x ? [list $px $e0 $x $e1] : [list $x $e1 $px $e0]}] xa ea xb eb
+                            lappend shapes [list seg $layer [expr {$xa - $ea}] [expr {$y - $half}] \
+                                [expr {$xb + $eb}] [expr {$y + $width - $half}] HORIZONTAL]
+                        } else {
+                            lassign [expr {$py < $y ? [list $py $e0 $y $e1] : [list $y $e1 $py $e0]}] ya ea yb eb
+                            lappend shapes [list seg $layer [expr {$x - $half}] [expr {$ya - $ea}] \
+                                [expr {$x + $width - $half}] [expr {$yb + $eb}] VERTICAL]
+                        }
+                    }
+                }
+                set last [list $x $y $ext]
+                dict set points [$decoder getJunctionId] [list $x $y]
+            }
+            6 - 7 {
+                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                if {[llength $last] != 3} {
+                    error "held_shapes: via without a point in the wire of [$net getName]"
+                }
+                lassign $last x y
+                lappend shapes [list via $via $x $y]
+                dict set points [$decoder getJunctionId] [list $x $y]
+                # The path goes on from the via's point, on the via's other layer.
+                set other [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
+                set layer $other
+                set width [$layer getWidth]
+                set last [list $x $y -1]
+            }
             8 {
-                # A patch's offsets are read from the raw data, since the decoder's getter has
-                # no Tcl form.
+                set id [$decoder getJunctionId]
                 set offsets {}
                 for {set index $id} {$index < $id + 4} {incr index} {
                     lappend offsets [$wire getData $index]
                 }
-                lappend steps [list rect {*}$offsets]
+                lassign $last x y
+                lassign $offsets x1 y1 x2 y2
+                lappend shapes [list seg $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+                    [expr {$y + $y2}] [expr {($x2 - $x1) >= ($y2 - $y1) ? "HORIZONTAL" : "VERTICAL"}]]
             }
-            9 { lappend steps [list iterm [$decoder getITerm]] }
-            10 { lappend steps [list bterm [$decoder getBTerm]] }
-            default { error "recode_wire: opcode $op in the wire of [$net getName]" }
+            default {}
         }
         set op [$decoder next]
     }
-    odb::dbWire_destroy $wire
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    set ids [dict create]
-    foreach step $steps {
-        switch -- [lindex $step 0] {
-            path {
-                lassign $step - op layer junction rule
-                switch -- $op {
-                    0 { $encoder newPath $layer $type {*}$rule }
-                    1 { $encoder newPath [dict get $ids $junction] $type {*}$rule }
-                    2 { $encoder newPathShort [dict get $ids $junction] $layer $type {*}$rule }
-                    3 { $encoder newPathVirtualWire [dict get $ids $junction] $layer $type {*}$rule }
-                }
-            }
-            point { dict set ids [lindex $step 1] [$encoder addPoint {*}[lrange $step 2 end]] }
-            via { dict set ids [lindex $step 1] [$encoder addVia [lindex $step 2]] }
-            techvia { dict set ids [lindex $step 1] [$encoder addTechVia [lindex $step 2]] }
-            rect { $encoder addRect {*}[lrange $step 1 end] }
-            iterm { $encoder addITerm [lindex $step 1] }
-            bterm { $encoder addBTerm [lindex $step 1] }
+    return $shapes
+}
+
+proc hold_nets {nets} {
+    set held {}
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
         }
+        set shapes [held_shapes $net]
+        if {![llength $shapes]} {
+            continue
+        }
+        $net setSpecial
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y
+                odb::dbSBox_create $swire $via $x $y STRIPE
+            } else {
+                lassign $shape - layer x1 y1 x2 y2 direction
+                set width [expr {$direction eq "HORIZONTAL" ? $y2 - $y1 : $x2 - $x1}]
+                set code [expr {$direction eq "HORIZONTAL" ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $code $width
+            }
+        }
+        lappend held $net
     }
-    $encoder end
+    return $held
+}
+
+proc release_nets {nets} {
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
 }
