@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pahrump_warp.toml
 THREADS ?= 8
 
-.PHONY: test test-model test-unit test-long model cases coverage early ci own-checks signoff
+.PHONY: test test-model test-unit test-long model cases coverage early ci own-checks signoff report-paths
 
 # The project's test command: reference model, unit benches with their mutants, then lock,
 # design, bench and mutants
@@ -61,3 +61,14 @@ signoff:
 	signoff run signoff/pahrump_warp_115.toml --out build/signoff/pahrump_warp_115 -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# The decoder loop (DR-9) and the worst cache paths of the last 115 MHz round at 8.6957 ns,
+# on its own extraction
+PATHS_ODB ?= $(ECO_BUILD)/6_final.odb
+report-paths: $(PATHS_ODB)
+	@mkdir -p $(ECO_BUILD)/paths $(ECO_BUILD)/reports
+	MEASURE_ODB=$(PATHS_ODB) MEASURE_DIR=$(ECO_BUILD)/paths MEASURE_MODE=extract \
+	    $(MAKE) -f flow/flow.mk run-script SCRIPT=$(abspath eco/eco_measure.tcl)
+	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(ECO_BUILD)/paths/slow.spef PERIOD=8.6957 \
+	    PATHS_REPORT=$(ECO_BUILD)/reports/paths_8p6957.rpt \
+	    $(MAKE) -f flow/flow.mk run-script SCRIPT=$(abspath scripts/report_paths.tcl)
