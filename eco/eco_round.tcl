@@ -152,7 +152,7 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} {
         dict set start_pins [$net getName] [net_pins $net]
         if {[is_clock_net $net]} {
-            lappend clock_nets $net
+            lappend clock_nets [$net getName]
         }
     }
 }
@@ -204,7 +204,11 @@ close $channel
 set frozen_nets {}
 set frozen_cells {}
 set register_families {}
-set clock_nets [lmap net $clock_nets {expr {[lsearch -exact $::edited_clock_nets [$net getName]] < 0 ? $net : [continue]}}]
+# By name, since the edits destroy nets and the database reuses their handles for new ones.
+set clock_nets [lmap name $clock_nets {expr {[lsearch -exact $::edited_clock_nets $name] < 0 ? [$block findNet $name] : [continue]}}]
+if {[lsearch -exact $clock_nets NULL] >= 0} {
+    error "eco: a clock net outside the edits has gone"
+}
 foreach net $clock_nets {
     if {![$net isDoNotTouch]} {
         $net setDoNotTouch 1
