@@ -430,6 +430,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The new cells are legalised now, with every other cell locked, so that the global router
+# can reach their pins (a buffer left on a macro's blockage had a route to one pin of two).
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match "*edit_buf_*" [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    if {[string match "*edit_buf_*" [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend edit_log [format "placed %s at %.2f %.2f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
 # The cells on the edited clock nets stay as they are for the rest of the round.
 foreach name $::edited_clock_nets {
     set net [$block findNet $name]

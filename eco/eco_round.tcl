@@ -18,6 +18,14 @@ proc measure {odb folder} {
     set ::env(MEASURE_ODB) $odb
     set ::env(MEASURE_DIR) $folder
     file mkdir $folder
+    # A folder measured from a database of the same content is kept (a round run again).
+    set sum [lindex [exec md5sum $odb] 0]
+    set mark $folder/measured.md5
+    if {[file exists $mark] && [string trim [read_file $mark]] eq "$sum [file tail $::env(FLOW_SDC)] [exec md5sum $::env(FLOW_SDC)]"} {
+        puts "eco: [file tail $odb] measured before, figures of $folder kept"
+        return
+    }
+    file delete $mark
     puts "eco: extract [file tail $odb]"
     set ::env(MEASURE_MODE) extract
     exec openroad -no_init -exit -threads $::env(THREADS) $::eco_dir/eco_measure.tcl > $folder/extract.log 2>@1
@@ -39,6 +47,9 @@ proc measure {odb folder} {
     if {[llength $failed]} {
         error "eco: measurement failed, see [join $failed {, }]"
     }
+    set channel [open $mark w]
+    puts $channel "$sum [file tail $::env(FLOW_SDC)] [exec md5sum $::env(FLOW_SDC)]"
+    close $channel
 }
 
 proc figure {folder mode corner key} {
@@ -158,40 +169,46 @@ foreach net [$block getNets] {
 }
 
 # Parasitics
-# Extracted for every net, and estimated from an incremental global route for the nets that the
-# repairs make or change. read_spef alone leaves the resizer without a parasitics source, and
-# repair_design then sizes new buffers for no wire at all (EST-0027). The estimates take
-# sign-off's wire RC, whatever the flow's stages use. Fill comes out first, since a change to the
-# database after the estimate stops the repairs (EST-0104).
+# Extracted for every net, and estimated for the nets that the repairs make or change. read_spef
+# alone leaves the resizer without a parasitics source, and repair_design then sizes new buffers
+# for no wire at all (EST-0027). The estimates take sign-off's wire RC, whatever the flow's stages
+# use. Fill comes out first, since a change to the database after the estimate stops the repairs
+# (EST-0104).
+#
+# A round with edits of its own (the 110 MHz closure round: clock nets with too slow an edge,
+# port registers outside sign-off's skew window, SRAM pins at their limits) makes them first, on
+# the extracted timing, in an incremental global route of their own. Its estimates are then
+# taken from placement: after that global route the router's routes of some changed nets reach
+# only part of their pins (RSZ-0074), and an estimate before the edits would leave the repairs
+# refusing the edited database (EST-0104). Rounds without edits estimate from the global route.
+# The edit script names in ::edited_clock_nets the clock nets whose wires it changes; those alone
+# may change.
+proc read_extracted {} {
+    read_spef -corner slow $::work/before/slow.spef
+    read_spef -corner fast $::work/before/fast.spef
+    read_constraints_after_tree
+    set_signoff_rc
+    read_spef -corner slow $::work/before/slow.spef
+    read_spef -corner fast $::work/before/fast.spef
+}
 remove_fillers
 set ::env(ESTIMATE_RC) signoff
 set_signoff_rc
-estimate_parasitics -global_routing
-read_spef -corner slow $work/before/slow.spef
-read_spef -corner fast $work/before/fast.spef
-read_constraints_after_tree
-set_signoff_rc
-read_spef -corner slow $work/before/slow.spef
-read_spef -corner fast $work/before/fast.spef
-flow_slack "start"
-
-# Edits of the round's own, ahead of the repairs (the 110 MHz closure round: clock nets with too
-# slow an edge, port registers outside sign-off's skew window, SRAM pins at their limits). The
-# script names in ::edited_clock_nets the clock nets whose wires it changes; those alone may change.
 set ::edited_clock_nets {}
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    read_extracted
+    flow_slack "start"
     global_route -start_incremental
     source $::env(ECO_EDITS)
     global_route -end_incremental
-    estimate_parasitics -global_routing
-    read_spef -corner slow $work/before/slow.spef
-    read_spef -corner fast $work/before/fast.spef
-    # The port budgets follow the tree, so the constraints are read again on the edited one.
-    read_constraints_after_tree
     set_signoff_rc
-    read_spef -corner slow $work/before/slow.spef
-    read_spef -corner fast $work/before/fast.spef
+    estimate_parasitics -placement
+    read_extracted
     flow_slack "edited"
+} else {
+    estimate_parasitics -global_routing
+    read_extracted
+    flow_slack "start"
 }
 set channel [open $work/edited_clock_nets.txt w]
 puts $channel [join $::edited_clock_nets "\n"]
