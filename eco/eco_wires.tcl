@@ -168,6 +168,7 @@ proc held_shapes {net} {
     return $shapes
 }
 
+set ::held_guides [dict create]
 proc hold_nets {nets} {
     set held {}
     foreach net $nets {
@@ -178,6 +179,16 @@ proc hold_nets {nets} {
         if {![llength $shapes]} {
             continue
         }
+        # The router reads a special net's guides and stops on them (DRT-0218), so they are
+        # kept aside and put back on release.
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+            odb::dbGuide_destroy $guide
+        }
+        dict set ::held_guides [$net getName] $guides
         $net setSpecial
         set swire [odb::dbSWire_create $net ROUTED]
         foreach shape $shapes {
@@ -202,5 +213,14 @@ proc release_nets {nets} {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        if {[dict exists $::held_guides [$net getName]]} {
+            foreach guide [dict get $::held_guides [$net getName]] {
+                lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+                set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+                $made setIsConnectedToTerm $to_term
+                $made setIsJumper $jumper
+            }
+            dict unset ::held_guides [$net getName]
+        }
     }
 }
