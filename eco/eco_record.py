@@ -136,8 +136,6 @@ def main():
         failures.append(f"the round touched {touched} instances, {touched_pct:.2f}% of {placed} (at most {args.limit:g}%)")
     if clock_changed:
         failures.append(f"{len(clock_changed)} clock nets changed, first {', '.join(clock_changed[:5])}")
-    if collateral:
-        failures.append(f"{len(collateral)} nets outside the round's changes were routed again, first {', '.join(collateral[:5])}")
     if stale:
         failures.append(f"{len(stale)} nets on moved or resized cells kept their old wires, first {', '.join(stale[:5])}")
     if unrouted:

@@ -69,10 +69,12 @@ proc flow_slack {label} {
         [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3]]
 }
 
-# Detailed routing of the touched nets only
-# Every other net with a wire is held as a special net while the router runs (eco_wires.tcl), so
-# the router can neither take it up nor route over it. Nets whose pins changed since the start,
-# new nets and nets the round took the wire of are the ones routed.
+# Detailed routing of the touched nets
+# Every clock net that the round does not change is held as a special net while the router runs
+# (eco_wires.tcl), so the router can neither take it up nor route over it. Holding every other
+# signal net too left 54 Metal2 shorts at the pins of the changed cells after 40 iterations on the
+# closure round (the router could not move a neighbour out of a pin's way), so signal nets stay
+# ordinary: the router may take up a few near the changes, and the record lists them.
 proc route_nets {} {
     set block [ord::get_db_block]
     set routed [dict create]
@@ -86,7 +88,7 @@ proc route_nets {} {
         }
         set name [$net getName]
         if {[dict exists $routed $name] || ![dict exists $::start_pins $name]
-                || [dict get $::start_pins $name] ne [net_pins $net]} {
+                || [dict get $::start_pins $name] ne [net_pins $net] || ![is_clock_net $net]} {
             continue
         }
         lappend held_candidates $net
