@@ -117,7 +117,79 @@ leave the clock wires ROUTED, let the router take them up, and compare them afte
 The 115 MHz revision
 --------------------
 
-Its first round was started on the database of closure-1 at 8.6957 ns. Extraction read setup
--0.240 ns (TNS -2.663 ns) and hold +0.032 ns, and sizing six cells brought the estimate to
-+0.126 ns before routing. The round did not finish within this pass, so nothing of it is
-recorded as a result, and it uses the same FIXED clock wires as closure-1.
+Its first round (eco115-1) ran on the database of closure-1 at 8.6957 ns and finished in
+94 minutes. Its record (``build/flow_115/reports/eco_round1.rpt``)::
+
+   added 2, removed 0, resized 6, moved 3: 11 instances, 0.02% (at most 4%)
+   rerouted 25 (13 with changed pins or cells, 12 others the router took up)
+   clock nets 3522, 0 changed; routing violations 0 (the router's own count)
+   func setup WNS slow   -0.240 -> 0.055 ns   TNS -2.663 -> 0.000 ns
+   func hold WNS fast     0.032 -> 0.032 ns
+
+Its own extraction used 0.261 ns of uncertainty, 3% of 8.6957 ns. The locked clock entry
+asks for 0.2727 ns in both revisions, and ``constraints/func.sdc`` now keeps that floor
+(a60b493), which takes 0.012 ns off: ``make report-paths`` on the round's database reads
++0.043 ns for the worst tile-cache path and +0.382 ns for the decoder loop (DR-9)::
+
+   == Decoder loop: register to register inside u_mesh_decoder (DR-9)
+                                        0.382   slack (MET)
+   == Tile cache: the worst paths ending at a register of u_tile_cache
+                                        0.043   slack (MET)
+
+The round held the clock wires FIXED, as closure-1 did, so its start database already had
+the six shorts and its own rerouted nets are not proven clean. Neither sign-off's
+equivalence and frozen checks nor a whole sign-off run read it. It is a measure of how
+small the 115 MHz ECO is (11 cells), not a result.
+
+Closure round, second version (closure-2)
+-----------------------------------------
+
+Cause of the shorts. In the router's reader a net whose first path is FIXED is marked as
+settled, and its shapes are left out of the workers that route and check the other nets.
+So a FIXED clock wire is invisible to the signal nets routed around it, and the router's
+own count stays at zero while it routes over it.
+
+The stage now holds nets as special nets while the router runs (``eco/eco_wires.tcl``): the
+net's wire is copied shape for shape into a special wire, its guides are kept aside, and
+after the route the copies go and the net is ordinary again with its own wire. A special
+net's shapes are fixed obstacles that the router checks against. In a scratch session on
+route-5, 69,104 nets were held in 23 s and every wire was identical after release. The
+round's violation count is now the router's checker on the real wires after release, over
+the area of the rerouted nets.
+
+The closure round also gets edits of its own (``eco/closure_edits.tcl``), made on the
+extracted timing before the repairs, for what signoff-4 and signoff-5 found outside timing:
+
+* Clock edge: a register whose rising clock edge is over 0.18 ns at the slow corner moves to
+  a buffer of the same clock gate (or the free clock) within 250 um whose output arrives
+  within 0.15 ns of the register's clock, or gets a sg13g2_buf_8 of its own beside it. On
+  route-5: five registers, among them ``table_write_slot[0]`` (0.488 ns; sign-off read 389 ps
+  at typical), which went to ``clkbuf_leaf_86_clk_regs``.
+* Port skew: below the fill queues' clock gates, buffers of fanout 1 stand as pure delay,
+  and the queues' data registers arrive up to 3.12 ns against a mean of 2.44 ns. Where a port
+  register arrives more than 0.42 ns after the mean, the fanout-1 buffers between it and its
+  gate are removed: 47 buffers.
+* SRAM pins: 6 inputs over 0.9 of the 0.5952 ns slew limit and 6 outputs over 0.9 of 64 fF
+  get a sg13g2_buf_4 beside the pin (``u_bank1.u_macro/A_DOUT[57]`` drove 64.4 fF to a
+  capture register 224 um away).
+
+Four runs of the round stopped before routing on faults of the stage, each fixed and
+committed: the resizer's ``insert_buffer`` stopped on a floating-point fault without the
+detailed placer's grid (buffers are now made in the database); destroyed nets' handles were
+reused for new nets and put every buffer out of use (clock nets now kept by name); edits made
+after the estimate gave EST-0104, and a global-route estimate after them RSZ-0074 (the edits
+now come first, followed by placement estimates). With every unchanged signal net held as
+well as the clock nets, the router stayed at 54 to 56 Metal2 shorts at the changed cells'
+pins for 40 iterations, and that run was stopped. The run recorded as closure-2 holds the
+clock nets only::
+
+   eco: edited, flow constraints: setup WNS -0.015 ns, TNS -0.029 ns, hold WNS 0.007 ns (slow) -0.046 ns (fast)
+   eco: hold repaired, flow constraints: setup WNS 0.243 ns, TNS 0.000 ns, hold WNS 0.090 ns (slow) 0.030 ns (fast)
+   eco: 77 cells new, resized or moved, 168 nets to route again
+   eco: 3449 nets held as special wires in 8 s
+   [INFO DRT-0199]   Number of violations = 797, 102, 79, 20, 20, 18, 18 ...
+
+It stood at 18 Metal2 shorts through the router's stubborn-tile iterations when this record
+was written, so it has no routed result, no extraction after it and no record. Whether the
+18 lie between new wires and the held clock shapes (a pin reachable only through a clock
+wire) or come from a held shape drawn larger than the wire it copies has not been read.

@@ -35,6 +35,8 @@ route-5   e0b3144 det.route -0.014 ns -0.028 ns -0.035 ns 0        0   n/a      
 signoff-4 e0b3144 sign-off  -0.014 ns -0.028 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
 closure-1 b42f556 ECO       +0.143 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
 signoff-5 b42f556 sign-off  +0.143 ns 0.000 ns  +0.032 ns 0        8   n/a       :doc:`calibrated_pass`
+eco115-1  b42f556 ECO 115   +0.055 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
+closure-2 e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a       :doc:`calibrated_pass`
 ========= ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -47,7 +49,12 @@ shift SDC and strap fixes, and signoff-3 read route-3 (``ESTIMATE_RC=signoff``,
 from place-4) for slack, clocks and electrical limits only. Run repair-1 is a post-route repair round that made
 timing worse and was taken out of the flow.
 
-Runs place-5 to signoff-5 are the third pass (:doc:`calibrated_pass`). Run route-4 is its
+Runs place-5 to closure-2 are the third pass (:doc:`calibrated_pass`). Run eco115-1 is the
+first 115 MHz round, at 8.6957 ns, on the database of closure-1; its figures are the round's
+own extraction with 0.261 ns of uncertainty (0.2727 ns from a60b493 on, which takes 0.012 ns
+off). Run closure-2 is the closure round of the rewritten ECO stage on route-5; its setup and
+hold are the repairs' estimates before routing, and its 18 are the router's own count of
+Metal2 shorts when this record was written, with the round not finished. Run route-4 is its
 first route, on the tree stage of 9a713f8 and the flow's own extraction. Runs signoff-4 and
 signoff-5 read only slack, clocks and electrical limits (signoff-5 also routing, antenna and
 equivalence), before and after the closure round. Run corr-1 is the correlation of
