@@ -129,7 +129,7 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make own-checks` | Scan shift and four-state simulations, utilization and clock reports, each with its failing input |
 | `make signoff` | Both revisions from a clean checkout to GDS, their views, both whole sign-off runs and the own checks (hours) |
-| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run`, 18.4 minutes at 8 threads from a clean checkout of e0b3144) |
+| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run`, 20.8 minutes at 8 threads from a clean checkout of 4f61f44 with an empty HOME) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
