@@ -2,6 +2,7 @@
 
 ECO_DIR := $(PROJECT_ROOT)/eco
 ECO_SCRIPTS := $(ECO_DIR)/eco_round.tcl $(ECO_DIR)/eco_measure.tcl $(ECO_DIR)/eco_wires.tcl \
+    $(ECO_DIR)/eco_route.tcl $(ECO_DIR)/eco_free.tcl \
     $(ECO_DIR)/eco_record.py $(ECO_DIR)/closure_edits.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/rc.tcl $(FLOW_DIR)/extract.tcl $(FLOW_SDC)
 
 # One round: folder, period, start, output, label and the round's own edits (none if empty)
@@ -14,11 +15,13 @@ eco_round = FLOW_BUILD=$(1) PERIOD=$(2) ECO_START=$(3) ECO_OUT=$(4) ECO_LABEL=$(
 # It takes the routed database of the route stage and leaves route_eco.odb for the final stage.
 # Its edits (closure_edits.tcl) mend the clock edges, port-register skew and SRAM pins that the
 # routed tree and repair left; the 115 MHz rounds have none and keep every clock net.
+# ECO_FREE_CLOCKS=1 lets this round alone route again a held clock net that a violation names
+# (eco_route.tcl).
 eco-closure: $(FLOW_BUILD)/route_eco.odb
 
 $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.odb $(ECO_SCRIPTS)
 	@mkdir -p $(FLOW_BUILD)/reports
-	$(call eco_round,$(FLOW_BUILD),$(PERIOD),$<,$@,closure,$(ECO_DIR)/closure_edits.tcl)
+	ECO_FREE_CLOCKS=1 $(call eco_round,$(FLOW_BUILD),$(PERIOD),$<,$@,closure,$(ECO_DIR)/closure_edits.tcl)
 
 # 115 MHz revision
 # Rounds of the same stage on the final 110 MHz database. Each round's result stands as

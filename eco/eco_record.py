@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--after", help="folder of the extracted figures after the round")
     parser.add_argument("--rerouted", help="nets whose wires the round took out and routed again")
     parser.add_argument("--clock-edits", help="clock nets that the round's own edits changed")
+    parser.add_argument("--clock-freed", help="held clock nets given to the router at violations (closure round only)")
     parser.add_argument("--drc", type=int, default=0, help="routing violations left")
     parser.add_argument("--antennas", type=int, default=0, help="antenna violations left")
     parser.add_argument("--limit", type=float, default=4.0, help="touched instances, percent")
@@ -130,6 +131,9 @@ def main():
     edited = set(Path(args.clock_edits).read_text().split()) if args.clock_edits else set()
     clock_edited = [name for name in clock_changed if name in edited]
     clock_changed = [name for name in clock_changed if name not in edited]
+    freed = set(Path(args.clock_freed).read_text().split()) if args.clock_freed else set()
+    clock_freed = [name for name in clock_changed if name in freed]
+    clock_changed = [name for name in clock_changed if name not in freed]
 
     failures = []
     if touched_pct > args.limit:
@@ -158,7 +162,8 @@ def main():
               f"  {'new':<28}{len(new_nets):>8}",
               f"  {'removed':<28}{len(gone_nets):>8}",
               f"  {'clock nets':<28}{len(clock_nets):>8}   {len(clock_changed)} changed"
-              + (f", {len(clock_edited)} more by the round's clock edits" if clock_edited else ""),
+              + (f", {len(clock_edited)} more by the round's clock edits" if clock_edited else "")
+              + (f", {len(clock_freed)} more given to the router at violations" if clock_freed else ""),
               f"  {'routing violations':<28}{args.drc:>8}",
               f"  {'antenna violations':<28}{args.antennas:>8}", ""]
     if args.before and args.after:
@@ -184,7 +189,7 @@ def main():
 
     with open(args.changes, "w") as changes:
         for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
-                            ("rerouted", rerouted), ("collateral", collateral), ("clock_changed", clock_changed), ("clock_edited", clock_edited),
+                            ("rerouted", rerouted), ("collateral", collateral), ("clock_changed", clock_changed), ("clock_edited", clock_edited), ("clock_freed", clock_freed),
                             ("stale", stale)):
             for name in names:
                 changes.write(f"{kind}\t{name}\n")

@@ -69,19 +69,16 @@ proc flow_slack {label} {
         [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3]]
 }
 
-# Detailed routing of the touched nets
-# Every clock net that the round does not change is held as a special net while the router runs
-# (eco_wires.tcl), so the router can neither take it up nor route over it. Holding every other
-# signal net too left 54 Metal2 shorts at the pins of the changed cells after 40 iterations on the
-# closure round (the router could not move a neighbour out of a pin's way), so signal nets stay
-# ordinary: the router may take up a few near the changes, and the record lists them.
-proc route_nets {} {
+# Detailed routing of the touched nets (eco_route.tcl)
+# Every clock net that the round does not change is held while the router runs. Signal nets
+# stay ordinary: the router may take up a few near the changes, and the record lists them.
+proc held_candidates {} {
     set block [ord::get_db_block]
     set routed [dict create]
     foreach net $::reroute {
         dict set routed [$net getName] 1
     }
-    set held_candidates {}
+    set candidates {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
@@ -91,56 +88,20 @@ proc route_nets {} {
                 || [dict get $::start_pins $name] ne [net_pins $net] || ![is_clock_net $net]} {
             continue
         }
-        lappend held_candidates $net
+        lappend candidates $net
     }
-    set start [clock seconds]
-    set held [hold_nets $held_candidates]
-    puts "eco: [llength $held] nets held as special wires in [expr {[clock seconds] - $start}] s"
-    set failed [catch {
-        detailed_route \
-            -output_drc $::work/route_drc.rpt \
-            -droute_end_iter 64 \
-            -or_seed 42 \
-            -verbose 1
-    } result]
-    release_nets $held
-    if {$failed} {
-        error $result
-    }
+    return $candidates
 }
 
-# Routing violations in the real wires, once the held nets are ordinary again: the router's own
-# checker over the area of the routed nets, 20 um round each.
-proc check_routed {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box {}
-    foreach net $::reroute {
-        if {[$net getWire] eq "NULL"} {
-            continue
-        }
-        set bbox [$net getTermBBox]
-        set r [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-        if {![llength $box]} {
-            set box $r
-        } else {
-            set box [list [expr {min([lindex $box 0], [lindex $r 0])}] [expr {min([lindex $box 1], [lindex $r 1])}] \
-                [expr {max([lindex $box 2], [lindex $r 2])}] [expr {max([lindex $box 3], [lindex $r 3])}]]
-        }
-    }
-    if {![llength $box]} {
-        return 0
-    }
-    set margin [expr {20 * $dbu}]
-    set die [$block getDieArea]
-    set box [list [expr {max([$die xMin], [lindex $box 0] - $margin)}] [expr {max([$die yMin], [lindex $box 1] - $margin)}] \
-        [expr {min([$die xMax], [lindex $box 2] + $margin)}] [expr {min([$die yMax], [lindex $box 3] + $margin)}]]
-    drt::check_drc -box $box -output_file $::work/check_drc.rpt -marker_name eco_check
-    set count [[$block findMarkerCategory eco_check] getMarkerCount]
-    puts [format "eco: %d routing violations in the real wires over %.0f x %.0f um" $count \
-        [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}]]
-    return $count
+proc route_nets {} {
+    set ::held_names [route_held [held_candidates] $::route_iterations $::work/route_drc.rpt]
 }
+
+source $eco_dir/eco_route.tcl
+set ::held_names {}
+# Where a second route may follow, the first stops sooner: violations with held shapes do not
+# move in the router's last iterations.
+set route_iterations [expr {[info exists ::env(ECO_FREE_CLOCKS)] && $::env(ECO_FREE_CLOCKS) == 1 ? 24 : 64}]
 
 # Start figures
 set start_time [clock seconds]
@@ -368,7 +329,6 @@ while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
     incr rounds
 }
 set antennas [check_antennas -report_file $work/antennas.rpt]
-set drc [check_routed]
 global_connect
 
 # The frozen marks are for this session only.
@@ -379,9 +339,34 @@ foreach inst $frozen_cells {
     $inst setDoNotTouch 0
 }
 
-# Result, written before any extraction
+# Result, written before any extraction, and its routing checked in a session of its own
+# (eco_free.tcl). Where violations are left and the round may change clock wires, the held clock
+# nets in them are routed again in another session, which writes the result, its snapshot and
+# the freed nets' list, and the check runs again.
 write_db $work/result.odb
-write_snapshot $work/end.snapshot
+set channel [open $work/held.txt w]
+puts $channel [join $::held_names "\n"]
+close $channel
+close [open $work/freed_clock_nets.txt w]
+proc session {step} {
+    set ::env(ECO_WORK) $::work
+    set ::env(ECO_STEP) $step
+    exec openroad -no_init -exit -threads $::env(THREADS) $::eco_dir/eco_free.tcl > $::work/$step.log 2>@1
+    return [read_file $::work/$step.result]
+}
+lassign [session check] - drc
+puts "eco: $drc routing violations in the real wires"
+set free [expr {[info exists ::env(ECO_FREE_CLOCKS)] && $::env(ECO_FREE_CLOCKS) == 1}]
+set second_session [expr {$drc > 0 && $free}]
+if {$second_session} {
+    file copy -force $work/check_drc.rpt $work/check_drc_held.rpt
+    lassign [session free] - freed_antennas - freed_count
+    set antennas [expr {max($antennas, $freed_antennas)}]
+    lassign [session check] - drc
+    puts "eco: second route with $freed_count clock nets freed: $drc routing violations in the real wires, $freed_antennas antenna violations"
+} else {
+    write_snapshot $work/end.snapshot
+}
 set route_time [clock seconds]
 measure $work/result.odb $work/after
 
@@ -391,7 +376,7 @@ set report $build_dir/reports/eco_$label.rpt
 set failed [catch {
     exec python3 $eco_dir/eco_record.py --label $label --period $::env(PERIOD) --start-odb $start_odb \
         --start $work/start.snapshot --end $work/end.snapshot --before $work/before --after $work/after \
-        --rerouted $work/rerouted.txt --clock-edits $work/edited_clock_nets.txt --drc $drc --antennas $antennas --report $report \
+        --rerouted $work/rerouted.txt --clock-edits $work/edited_clock_nets.txt --clock-freed $work/freed_clock_nets.txt --drc $drc --antennas $antennas --report $report \
         --changes $work/changes.txt 2>@1
 } record]
 puts $record
@@ -401,6 +386,11 @@ if {$failed} {
     error "eco: $label failed its record (see $report)"
 }
 file rename -force $work/result.odb $out_odb
-write_def [file rootname $out_odb].def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} [file rootname $out_odb].v
+if {$second_session} {
+    file rename -force $work/result.def [file rootname $out_odb].def
+    file rename -force $work/result.v [file rootname $out_odb].v
+} else {
+    write_def [file rootname $out_odb].def
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} [file rootname $out_odb].v
+}
 puts "eco: wrote $out_odb"

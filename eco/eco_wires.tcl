@@ -71,13 +71,16 @@ proc write_snapshot {path} {
 }
 
 # Held wires
-# The detailed router neither sees nor checks a wire whose first path is FIXED: it treats the net
-# as settled and leaves its shapes out of its workers, so a round that held the clock nets so
-# routed signal wires over them (six Metal2 shorts at sign-off, none in the router's count).
-# A special net's shapes are fixed obstacles that the router checks against, and it never
-# routes such a net. So while it runs, each held net is made special with its wire copied shape
-# for shape into a special wire, and its own wire is left in place, unread. Afterwards the copies
-# go and the net is ordinary again, with the wire it had.
+# The detailed router keeps a wire whose first path is FIXED: when it writes its result it
+# destroys every other wire of the database, special nets' ordinary wires included, and writes
+# its own nets again. But it also treats a FIXED net as settled and leaves the net's shapes out
+# of the workers that route and check the others, so a round that held the clock nets FIXED
+# alone routed signal wires over them (six Metal2 shorts at sign-off, none in the router's
+# count). A round that made the held nets special instead lost their wires when the router
+# wrote its result, and stopped on their pins' access points (DRT-0300), seen on a small block.
+# So each held net's wire is made FIXED, and a copy of its shapes, shape for shape, goes into
+# the special wire of one unconnected special net (eco_hold), whose shapes the router sees as
+# fixed obstacles of another net. Afterwards the copy goes and the wire is ROUTED again.
 proc held_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -168,8 +171,82 @@ proc held_shapes {net} {
     return $shapes
 }
 
-set ::held_guides [dict create]
+proc recode_wire {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
+    set decoder [odb::dbWireDecoder]
+    set steps {}
+    $decoder begin $wire
+    set op [$decoder next]
+    while {$op != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch -- $op {
+            0 - 1 - 2 - 3 {
+                set layer [$decoder getLayer]
+                set junction [expr {$op == 0 ? "" : [$decoder getJunctionValue]}]
+                set rule {}
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    set rule [list [$decoder getRule]]
+                }
+                lappend steps [list path $op $layer $junction $rule]
+            }
+            4 { lappend steps [list point $id {*}[$decoder getPoint]] }
+            5 { lappend steps [list point $id {*}[$decoder getPoint_ext]] }
+            6 { lappend steps [list via $id [$decoder getVia]] }
+            7 { lappend steps [list techvia $id [$decoder getTechVia]] }
+            8 {
+                # A patch's offsets are read from the raw data, since the decoder's getter has
+                # no Tcl form.
+                set offsets {}
+                for {set index $id} {$index < $id + 4} {incr index} {
+                    lappend offsets [$wire getData $index]
+                }
+                lappend steps [list rect {*}$offsets]
+            }
+            9 { lappend steps [list iterm [$decoder getITerm]] }
+            10 { lappend steps [list bterm [$decoder getBTerm]] }
+            default { error "recode_wire: opcode $op in the wire of [$net getName]" }
+        }
+        set op [$decoder next]
+    }
+    odb::dbWire_destroy $wire
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set ids [dict create]
+    foreach step $steps {
+        switch -- [lindex $step 0] {
+            path {
+                lassign $step - op layer junction rule
+                switch -- $op {
+                    0 { $encoder newPath $layer $type {*}$rule }
+                    1 { $encoder newPath [dict get $ids $junction] $type {*}$rule }
+                    2 { $encoder newPathShort [dict get $ids $junction] $layer $type {*}$rule }
+                    3 { $encoder newPathVirtualWire [dict get $ids $junction] $layer $type {*}$rule }
+                }
+            }
+            point { dict set ids [lindex $step 1] [$encoder addPoint {*}[lrange $step 2 end]] }
+            via { dict set ids [lindex $step 1] [$encoder addVia [lindex $step 2]] }
+            techvia { dict set ids [lindex $step 1] [$encoder addTechVia [lindex $step 2]] }
+            rect { $encoder addRect {*}[lrange $step 1 end] }
+            iterm { $encoder addITerm [lindex $step 1] }
+            bterm { $encoder addBTerm [lindex $step 1] }
+        }
+    }
+    $encoder end
+}
+
 proc hold_nets {nets} {
+    set block [ord::get_db_block]
+    set shadow [$block findNet eco_hold]
+    if {$shadow ne "NULL"} {
+        error "hold_nets: eco_hold already exists"
+    }
+    set shadow [odb::dbNet_create $block eco_hold]
+    $shadow setSpecial
+    set swire [odb::dbSWire_create $shadow ROUTED]
     set held {}
     foreach net $nets {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -179,18 +256,6 @@ proc hold_nets {nets} {
         if {![llength $shapes]} {
             continue
         }
-        # The router reads a special net's guides and stops on them (DRT-0218), so they are
-        # kept aside and put back on release.
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-            odb::dbGuide_destroy $guide
-        }
-        dict set ::held_guides [$net getName] $guides
-        $net setSpecial
-        set swire [odb::dbSWire_create $net ROUTED]
         foreach shape $shapes {
             if {[lindex $shape 0] eq "via"} {
                 lassign $shape - via x y
@@ -202,25 +267,19 @@ proc hold_nets {nets} {
                 odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $code $width
             }
         }
+        recode_wire $net FIXED
         lappend held $net
     }
     return $held
 }
 
 proc release_nets {nets} {
+    set block [ord::get_db_block]
+    set shadow [$block findNet eco_hold]
+    if {$shadow ne "NULL"} {
+        odb::dbNet_destroy $shadow
+    }
     foreach net $nets {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        if {[dict exists $::held_guides [$net getName]]} {
-            foreach guide [dict get $::held_guides [$net getName]] {
-                lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
-                set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-                $made setIsConnectedToTerm $to_term
-                $made setIsJumper $jumper
-            }
-            dict unset ::held_guides [$net getName]
-        }
+        recode_wire $net ROUTED
     }
 }

@@ -1,0 +1,92 @@
+# Detailed routing with held nets, shared by the ECO round and its second routing session
+#
+# Holding every signal net as well as the clock nets left 54 Metal2 shorts at the pins of the
+# changed cells after 40 iterations on the closure round (the router could not move a neighbour
+# out of a pin's way), so only clock nets are held.
+#
+# A held wire can also stand where a changed cell's pin or outline is: a held shape and a cell's
+# own shape are both fixed, the router neither moves them nor counts them, and the real wires'
+# check after release finds the short. Where a round may change clock wires (ECO_FREE_CLOCKS=1,
+# the closure round only), the held clock nets that the real wires' check names in a violation
+# are given to the router in a second route, in a session of its own (eco_free.tcl), with every
+# other clock net still held, and the record lists them. The router keeps its view of the design
+# from one detailed_route to the next in a session, and a net that was FIXED in the first one
+# loses its wire in the second (seen on a small block), hence the new session. The 115 MHz
+# rounds keep every clock wire, so there a violation stays and fails the record.
+
+# Hold nets, route, release; returns the names of the nets held.
+proc route_held {nets iterations report} {
+    set start [clock seconds]
+    set held [hold_nets $nets]
+    puts "eco: [llength $held] nets held in [expr {[clock seconds] - $start}] s"
+    set failed [catch {
+        detailed_route \
+            -output_drc $report \
+            -droute_end_iter $iterations \
+            -or_seed 42 \
+            -verbose 1
+    } result]
+    release_nets $held
+    if {$failed} {
+        error $result
+    }
+    return [lmap net $held {$net getName}]
+}
+
+# Net names in a violation report of the router's checker (lines "srcs: net:NAME ...", where a
+# pin's shape is named net:INSTANCE/NET).
+proc violation_nets {report} {
+    set names {}
+    set violations 0
+    set sources 0
+    foreach line [split [read_file $report] "\n"] {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        } elseif {[string match "srcs:*" $line]} {
+            incr sources
+            foreach source [lrange $line 1 end] {
+                if {[regexp {^net:(.+)$} $source - name]} {
+                    lappend names $name [lindex [split $name /] end]
+                }
+            }
+        }
+    }
+    if {$violations != $sources} {
+        error "eco: $report has $violations violations but $sources source lines"
+    }
+    return [lsort -unique $names]
+}
+
+# Routing violations in the real wires, once the held nets are ordinary again: the router's own
+# checker over the area of the given nets' pins, 20 um round.
+proc check_routed {nets report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box {}
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set bbox [$net getTermBBox]
+        set r [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {![llength $box]} {
+            set box $r
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $r 0])}] [expr {min([lindex $box 1], [lindex $r 1])}] \
+                [expr {max([lindex $box 2], [lindex $r 2])}] [expr {max([lindex $box 3], [lindex $r 3])}]]
+        }
+    }
+    if {![llength $box]} {
+        return 0
+    }
+    set margin [expr {20 * $dbu}]
+    set die [$block getDieArea]
+    set box [list [expr {max([$die xMin], [lindex $box 0] - $margin)}] [expr {max([$die yMin], [lindex $box 1] - $margin)}] \
+        [expr {min([$die xMax], [lindex $box 2] + $margin)}] [expr {min([$die yMax], [lindex $box 3] + $margin)}]]
+    drt::check_drc -box $box -output_file $report -marker_name eco_check
+    set count [[$block findMarkerCategory eco_check] getMarkerCount]
+    puts [format "eco: %d routing violations in the real wires over %.0f x %.0f um" $count \
+        [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}]]
+    return $count
+}
