@@ -600,13 +600,18 @@ The 115 MHz revision is the 110 MHz database changed by timing ECO rounds
   tree's cells and nets are marked do-not-touch for the round, and a clock net
   whose pins would change stops the round.
 * Wires. Only nets whose pins, cells or places changed lose their wires. While
-  the detailed router runs, every other routed net is held as a special net with
-  its wire copied into special shapes, so the router neither takes it up nor
-  routes over it; afterwards the nets are ordinary again with their own wires.
-  The round's record compares every net's wire before and after and fails on a
-  changed clock net, on any other net the router took up, on a stale wire of a
-  moved cell and on a routing violation found by the router's checker in the real
-  wires afterwards.
+  the detailed router runs, every unchanged clock net is held: its wire is
+  marked FIXED, which the router keeps, and a copy of its shapes stands in one
+  unconnected special net, which the router sees and routes around. Afterwards
+  the copy goes and the wires are ROUTED again. Signal nets stay ordinary, so
+  the router may take up a few near the changes; the record lists them. The
+  router's checker then reads the real wires in a session of its own. In the
+  110 MHz closure round only, a held clock net that the check names in a
+  violation is routed again in a second session (a held shape and a changed
+  cell's own shape are both fixed, so the router can move neither); the 115 MHz
+  rounds keep every clock wire. The round's record compares every net's wire
+  before and after and fails on a changed clock net outside those, on a stale
+  wire of a moved cell and on a routing violation in the real wires.
 * Frozen layout. ``make check-frozen`` compares the macros' places and
   orientations, the Metal5 straps and the supply nets' wires on every layer
   between the 110 MHz database and the last round's.

@@ -93,8 +93,8 @@ proc held_candidates {} {
     return $candidates
 }
 
-proc route_nets {} {
-    set ::held_names [route_held [held_candidates] $::route_iterations $::work/route_drc.rpt]
+proc route_nets {{iterations 0}} {
+    set ::held_names [route_held [held_candidates] [expr {$iterations ? $iterations : $::route_iterations}] $::work/route_drc.rpt]
 }
 
 source $eco_dir/eco_route.tcl
@@ -257,6 +257,17 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# New and moved cells off the held clock wires (eco_route.tcl)
+set placed_changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]
+            || [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend placed_changed $inst
+    }
+}
+set under_held [move_off_held $clock_nets $placed_changed]
+puts "eco: [llength $placed_changed] new, resized or moved cells, $under_held left with a pin under a held clock wire"
 check_placement -verbose -report_file_name $work/check_placement.rpt
 
 # Nets to route again
@@ -325,7 +336,9 @@ while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
         $inst setPlacementStatus PLACED
     }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    route_nets
+    # Diodes join existing nets, so these routes are short; violations left with held shapes
+    # stay in them whatever the count, and go to the second route where one may follow.
+    route_nets [expr {$::route_iterations < 64 ? 8 : 0}]
     incr rounds
 }
 set antennas [check_antennas -report_file $work/antennas.rpt]

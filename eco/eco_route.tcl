@@ -90,3 +90,121 @@ proc check_routed {nets report} {
         [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}]]
     return $count
 }
+
+# Cells off held wires
+# A held clock wire on Metal1 or Metal2 over a new or moved cell's pin leaves the router no way
+# into the pin but through the held shape (the closure round's 20 Metal2 shorts, at the via pads
+# of hold buffers placed under gated slot clock wires). Such a cell is legalised again with a
+# placement blockage over each place it stood on, up to four times.
+proc held_index {nets} {
+    set index [dict create]
+    set bin 10000
+    foreach net $nets {
+        foreach shape [held_shapes $net] {
+            set rects {}
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL"} {
+                        lappend rects [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                }
+            } else {
+                lassign $shape - layer x1 y1 x2 y2
+                lappend rects [list [$layer getName] $x1 $y1 $x2 $y2]
+            }
+            foreach rect $rects {
+                lassign $rect layer x1 y1 x2 y2
+                if {$layer ni {Metal1 Metal2}} {
+                    continue
+                }
+                for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+                    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                        dict lappend index "$layer,$bx,$by" [list $x1 $y1 $x2 $y2]
+                    }
+                }
+            }
+        }
+    }
+    return $index
+}
+
+proc overlaps_held {index layer x1 y1 x2 y2} {
+    set bin 10000
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            if {![dict exists $index "$layer,$bx,$by"]} {
+                continue
+            }
+            foreach rect [dict get $index "$layer,$bx,$by"] {
+                lassign $rect a b c d
+                if {$a < $x2 && $c > $x1 && $b < $y2 && $d > $y1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Cells whose signal pins meet a held Metal1 or Metal2 shape, or whose outline meets held Metal1
+proc held_conflicts {index cells} {
+    set found {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set hit [overlaps_held $index Metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach iterm [$inst getITerms] {
+            if {$hit} {
+                break
+            }
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set hit [overlaps_held $index Metal2 [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        }
+        if {$hit} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc move_off_held {nets cells} {
+    set block [ord::get_db_block]
+    set index [held_index $nets]
+    set blockages {}
+    set moved 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set conflicts [held_conflicts $index $cells]
+        puts "eco: pass $pass, [llength $conflicts] new or moved cells with a pin under a held clock wire"
+        if {![llength $conflicts]} {
+            break
+        }
+        if {$pass == 4} {
+            break
+        }
+        foreach inst $conflicts {
+            set box [$inst getBBox]
+            lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $conflicts $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        incr moved [llength $conflicts]
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    return [llength $conflicts]
+}
