@@ -45,7 +45,8 @@ proc violation_nets {report} {
             incr violations
         } elseif {[string match "srcs:*" $line]} {
             incr sources
-            foreach source [lrange $line 1 end] {
+            # Split on blanks, not as a Tcl list, which would take the names' escapes away.
+            foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
                 if {[regexp {^net:(.+)$} $source - name]} {
                     lappend names $name [lindex [split $name /] end]
                 }
@@ -95,7 +96,7 @@ proc check_routed {nets report} {
 # A held clock wire on Metal1 or Metal2 over a new or moved cell's pin leaves the router no way
 # into the pin but through the held shape (the closure round's 20 Metal2 shorts, at the via pads
 # of hold buffers placed under gated slot clock wires). Such a cell is legalised again with a
-# placement blockage over each place it stood on, up to four times.
+# placement blockage over each place it stood on, up to seven times.
 proc held_index {nets} {
     set index [dict create]
     set bin 10000
@@ -177,13 +178,13 @@ proc move_off_held {nets cells} {
     set index [held_index $nets]
     set blockages {}
     set moved 0
-    for {set pass 1} {$pass <= 4} {incr pass} {
+    for {set pass 1} {$pass <= 8} {incr pass} {
         set conflicts [held_conflicts $index $cells]
         puts "eco: pass $pass, [llength $conflicts] new or moved cells with a pin under a held clock wire"
         if {![llength $conflicts]} {
             break
         }
-        if {$pass == 4} {
+        if {$pass == 8} {
             break
         }
         foreach inst $conflicts {
