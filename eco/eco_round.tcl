@@ -130,6 +130,13 @@ foreach net [$block getNets] {
         }
     }
 }
+# Clock wires at the start, to find one that the routing session lost (below)
+set start_clock_wires [dict create]
+set decoder [odb::dbWireDecoder]
+foreach name $clock_nets {
+    set wire [[$block findNet $name] getWire]
+    dict set start_clock_wires $name [expr {$wire eq "NULL" ? "" : [wire_text $decoder $wire]}]
+}
 
 # Parasitics
 # Extracted for every net, and estimated for the nets that the repairs make or change. read_spef
@@ -331,6 +338,7 @@ while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
             lappend locked $inst
         }
     }
+    file copy -force $work/antennas.rpt $work/antennas_$rounds.rpt
     repair_antennas -ratio_margin 30
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -343,6 +351,22 @@ while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
 }
 set antennas [check_antennas -report_file $work/antennas.rpt]
 global_connect
+
+# A held clock net can lose its wire in the routing session: on the closure round of route-5 one
+# gated clock net (clknet_gated_2156) had no wire after the antenna round, and was not held in
+# its route. A net routed FIXED once cannot be routed again in the same session, so such a net
+# goes to the second route (closure round only) with its wire taken out; elsewhere the record
+# fails on it.
+set lost_clock_nets {}
+foreach net $clock_nets {
+    set wire [$net getWire]
+    set text [expr {$wire eq "NULL" ? "" : [wire_text $decoder $wire]}]
+    if {$text ne [dict get $start_clock_wires [$net getName]]} {
+        lappend lost_clock_nets [$net getName]
+    }
+}
+puts "eco: [llength $lost_clock_nets] unchanged clock nets with another wire after routing: [join $lost_clock_nets]"
+file copy -force $work/antennas.rpt $work/antennas_end.rpt
 
 # The frozen marks are for this session only.
 foreach net $frozen_nets {
@@ -367,10 +391,13 @@ proc session {step} {
     exec openroad -no_init -exit -threads $::env(THREADS) $::eco_dir/eco_free.tcl > $::work/$step.log 2>@1
     return [read_file $::work/$step.result]
 }
+set channel [open $work/lost_clock_nets.txt w]
+puts $channel [join $lost_clock_nets "\n"]
+close $channel
 lassign [session check] - drc
 puts "eco: $drc routing violations in the real wires"
 set free [expr {[info exists ::env(ECO_FREE_CLOCKS)] && $::env(ECO_FREE_CLOCKS) == 1}]
-set second_session [expr {$drc > 0 && $free}]
+set second_session [expr {($drc > 0 || [llength $lost_clock_nets]) && $free}]
 if {$second_session} {
     file copy -force $work/check_drc.rpt $work/check_drc_held.rpt
     lassign [session free] - freed_antennas - freed_count
