@@ -193,3 +193,77 @@ It stood at 18 Metal2 shorts through the router's stubborn-tile iterations when 
 was written, so it has no routed result, no extraction after it and no record. Whether the
 18 lie between new wires and the held clock shapes (a pin reachable only through a clock
 wire) or come from a held shape drawn larger than the wire it copies has not been read.
+
+Closure round, third version (closure-3)
+----------------------------------------
+
+The build folder was laid anew for this run, so the flow ran again from synthesis at 10
+threads with the scripts of 4614b77. Every stage repeated its earlier figures (cts-4: setup
++0.061 ns, hold +0.049 ns; grt-5: +0.059 ns, -0.025 ns), and the routed database is the same
+file as route-5 (the same MD5 sum), so route-5 is the closure round's start.
+
+Special nets did not hold wires. On the flow's small example block in the same kit, routed to
+the end and given a few moved cells, the special-net hold of closure-2 was taken through a whole
+detailed route, and three faults showed:
+
+* when the router writes its result it destroys every wire of the database that is not FIXED,
+  the special nets' ordinary wires included, and writes back only the nets it routed, so every
+  held net came out with no wire;
+* the router stopped on DRT-0300 (no preferred access point) for the held nets' pins;
+* the router's checker, run in the same session after the release, still counted the held
+  copies (200 shorts, where a new session on the written database found none).
+
+A fourth showed there as well: the router keeps its view of the design from one
+``detailed_route`` to the next in a session, so a net that it saw FIXED in one route has no wire
+after the next. closure-2 would have lost its clock wires had it finished; the record would
+have failed on them.
+
+The stage was rewritten on those findings (23dc62e to the commit of this record):
+
+* A held clock net's wire is made FIXED, which the router keeps, and a copy of its shapes
+  goes into one unconnected special net (``eco_hold``), which the router sees and routes
+  around. Afterwards the copy goes and the wires are ROUTED again.
+* The real wires are checked in a session of its own (``eco/eco_free.tcl``).
+* Before routing, a new or moved cell whose signal pin meets a held Metal1 or Metal2 shape
+  (or whose outline meets held Metal1) is legalised again with a placement blockage where it
+  stood. The first run of the new hold (closure-3a) stopped at 20 Metal2 shorts, all between
+  the copy and the via pads of hold buffers placed under gated slot clock wires: the router
+  can move neither the held shape nor the cell. With the cells moved (15 cells in the first
+  pass, none after the seventh) the router reached no violation in four iterations.
+* In the closure round only, a held clock net named in a violation, or whose wire the routing
+  session changed, is routed again in a second session with every other clock net still held.
+
+Runs closure-3a and closure-3b were stopped or failed on the way and are not in the table:
+3a at 20 shorts before the cells were moved, and 3b because the second route read the
+violation report's net names as a Tcl list, which took their escapes away, and freed none.
+closure-3c routed clean but failed its record on ``clknet_gated_2156``, a held gated clock net
+with no wire after the antenna round; the round now sends such a net to the second route.
+closure-3 is the run of 506496a, with the lost-wire handling::
+
+   eco: 77 new, resized or moved cells, 0 left with a pin under a held clock wire
+   eco: 77 cells new, resized or moved, 168 nets to route again
+   eco: 3449 nets held in 2 s
+   [INFO DRT-0199]   Number of violations = 912, 77, 64, 0
+   eco: 1 unchanged clock nets with another wire after routing: clknet_gated_2156
+   eco: 0 routing violations in the real wires
+   eco: second route with 1 clock nets freed: 0 routing violations in the real wires, 0 antenna violations
+   eco: closure took 22 minutes, 21 of them up to the routed result
+
+Its record (``build/flow/reports/eco_closure.rpt``)::
+
+   touched                          131   0.19% (at most 4%)
+   rerouted                         151  (95 with changed pins or cells, 56 others the router took up)
+   clock nets                      3522   0 changed, 73 more by the round's clock edits,
+                                          1 more given to the router at violations
+   routing violations                 0
+   antenna violations                 0
+   func  setup WNS, ns             slow        -0.015     0.175
+   func  hold WNS, ns              fast        -0.035     0.032
+   func  slew misses               slow             3         0
+   shift hold WNS, ns              fast        -0.035     0.032
+
+The antenna round after the first route put three diodes on two of the edited fill-queue clock
+nets (``clknet_0_u_tile_cache.u_fill.g_queue[2].g_entry[3].entry_clk`` and ``[2]``, cumulative
+ratio up to 248 against 200). Why ``clknet_gated_2156``, whose pins and wire the round did not
+touch, came out of the antenna round with no wire has not been found; it is the one clock net
+of the 3,449 held whose wire differs from route-5.

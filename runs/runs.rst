@@ -37,6 +37,8 @@ closure-1 b42f556 ECO       +0.143 ns 0.000 ns  +0.032 ns 0        0   n/a      
 signoff-5 b42f556 sign-off  +0.143 ns 0.000 ns  +0.032 ns 0        8   n/a       :doc:`calibrated_pass`
 eco115-1  b42f556 ECO 115   +0.055 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
 closure-2 e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a       :doc:`calibrated_pass`
+route-6   4614b77 det.route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
+closure-3 506496a ECO       +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
 ========= ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -49,7 +51,10 @@ shift SDC and strap fixes, and signoff-3 read route-3 (``ESTIMATE_RC=signoff``,
 from place-4) for slack, clocks and electrical limits only. Run repair-1 is a post-route repair round that made
 timing worse and was taken out of the flow.
 
-Runs place-5 to closure-2 are the third pass (:doc:`calibrated_pass`). Run eco115-1 is the
+Runs place-5 to closure-3 are the third pass (:doc:`calibrated_pass`). Run route-6 is the
+flow again from synthesis in a new build folder, whose routed database is the file of route-5;
+its figures are the closure round's extraction before the round. Run closure-3 is the closure
+round of the rewritten hold on it, with its own extraction after the round. Run eco115-1 is the
 first 115 MHz round, at 8.6957 ns, on the database of closure-1; its figures are the round's
 own extraction with 0.261 ns of uncertainty (0.2727 ns from a60b493 on, which takes 0.012 ns
 off). Run closure-2 is the closure round of the rewritten ECO stage on route-5; its setup and
