@@ -28,7 +28,7 @@ $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.odb $(ECO_SCRIPTS)
 # 6_final.odb while sign-off's equivalence and frozen checks read it, each into its own folder.
 ECO_BUILD ?= $(abspath build/flow_115)
 ECO_PERIOD := 8.6957
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 ECO_SIGNOFF_CONFIG ?= signoff/pahrump_warp_115.toml
 ECO_SIGNOFF ?= build/signoff
 ECO_SIGNOFF_JOBS ?= 4
