@@ -6,16 +6,17 @@ Pahrump-warp is a flat hard block of 2,118.72 x 1,644.30 um (core 2,058.24 x
 Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
-to the top level. The block is not signed off yet, and what still fails is
-listed under "Open items" below.
+to the top level. Both revisions are signed off (see the README for the
+runs); what remains open is listed under "Open items" below.
 
 Pins and budgets
 ----------------
 
 Every port, its direction and its clock are listed in :doc:`interface`.
 Positions are pin centres from the die's lower left corner, taken from the
-routed database of signoff-2, and the pins stay where they are in the
-115 MHz revision.
+routed database of signoff-2, and read again from the final 110 MHz
+database (closure-3), where each edge's range is the same. Sign-off's frozen
+check holds ports, pins and pin order between the two revisions.
 
 ===== ================================================ ==== =========================
 Edge  Ports                                            Pins Position
@@ -247,39 +248,25 @@ without detailed routing set ``VIEWS_PARASITICS=placement`` as well, because
 extraction stops on it. Views built that way have estimated parasitics and
 are not for hand-off.
 
-We built the views once from the routed database of route-3 (the one that
-signoff-3 read) at 4 threads, which took 4 min 42 s for the six sessions.
-Each SPEF file matched sign-off's own extraction of that database in
-signoff-3 on every net, to within 0.001% of its capacitance, with 642.9 pF of
-wire capacitance at the slow corner, 574.0 pF at typical and 505.1 pF at
-the fast corner. The rising clock-to-output of ``m_axis_tvalid`` into 1 fF
-is 2.98 ns in the slow model, 1.87 ns in the typical one and 1.25 ns in the
-fast one. The 115 MHz views have
-not been built, since the ECO round has not run.
+The views of both revisions were built from their final databases (the
+110 MHz database of closure-3 and the 115 MHz database of eco115-2) at 2
+threads a session. The SPEF files hold, summed over their ``*D_NET`` lines,
+621.5 pF at the slow corner, 554.9 pF at typical and 488.3 pF at the fast
+corner for the 110 MHz revision, and 621.3, 554.7 and 488.1 pF for the
+115 MHz revision, whose round rerouted 26 nets. The slow and fast figures
+are the typical one times 1.12 and 0.88, as in the table above.
 
 Open items
 ----------
 
-The block is not signed off. These items from ``signoff/pending`` and the
-review table matter at the top level:
+``signoff/pending`` is empty: every item that sign-off judges passes in the
+whole runs of both revisions named in the README. These remain for the top
+level:
 
-* Setup at 110 MHz misses by 0.985 ns on 307 endpoints in signoff-2, and
-  hold by 0.094 ns at the fast corner on 13 endpoints and 0.012 ns at the
-  slow corner on one scan input. The timing models show only the port arcs,
-  so these internal misses do not appear in them.
-* Slew on the gated slot clocks reaches 443 ps at typical (150 allowed), the
-  register clock's root buffer drives 16 loads (8 allowed), and 19 pins miss
-  slew and 12 miss load on long nets.
-* The 115 MHz ECO round has not run on a database that meets timing, so the
-  115 MHz revision and its views do not exist yet. The decoder loop's placed
-  timing at 115 MHz (review row DR-9) has not been run either.
-* The routed databases and their views carry the RTL of 3631ef1, in which
-  ``m_axis_tuser`` and ``m_axis_tlast`` are unknown after reset until the
-  first pixel, while ``m_axis_tvalid`` is low. The RTL of 326a376 resets
-  those flags and passes the four-state check, but no layout has been built
-  from it. A top-level simulation with the current netlist sees X on both
-  sidebands while the stream is idle.
 * The block has 47,851 logic cells at its first synthesis against the
   requirements' estimate of about 32,000 (:doc:`spec`, cell count).
 * Whole-frame behaviour is tested only by the long run, outside the
   signed-off bench.
+* The estimate before routing was up to 0.3 ns optimistic on the worst
+  paths at global route; the routed databases met timing after the closure
+  round and the 115 MHz round, so this affects a new layout, not these views.

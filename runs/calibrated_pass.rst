@@ -267,3 +267,43 @@ nets (``clknet_0_u_tile_cache.u_fill.g_queue[2].g_entry[3].entry_clk`` and ``[2]
 ratio up to 248 against 200). Why ``clknet_gated_2156``, whose pins and wire the round did not
 touch, came out of the antenna round with no wire has not been found; it is the one clock net
 of the 3,449 held whose wire differs from route-5.
+
+The 115 MHz round on the closed database (eco115-2)
+---------------------------------------------------
+
+``make eco-115`` ran one round of the same stage at 8.6957 ns on the final 110 MHz database
+of closure-3 (``build/flow/6_final.odb``), holding every one of its 3,477 clock nets, with no
+clock net given to the router. It took 11 minutes. Its record
+(``build/flow_115/reports/eco_round1.rpt``)::
+
+   placed at start                68819
+   added 0, removed 0, resized 8, moved 4: 12 instances, 0.02% (at most 4%)
+   rerouted                          26  (17 with changed pins or cells, 9 others the router took up)
+   clock nets                      3477   0 changed
+   routing violations                 0
+   antenna violations                 0
+   func  setup WNS, ns             slow        -0.220     0.062
+   func  setup TNS, ns             slow        -2.334     0.000
+   func  setup endpoints failing   slow            19         0
+   func  hold WNS, ns              fast         0.032     0.031
+   shift hold WNS, ns              fast         0.032     0.031
+
+One of the eight changed cells still had a signal pin under a held clock wire after the
+eighth placement pass; the router reached it without a violation, since the check of the
+stage counts any overlap with the pin's outline, not only the via pad that the router needs.
+Sign-off's equivalence and frozen checks on the round's database passed
+(``build/signoff/eco115_round1``)::
+
+   PASS  equiv        6 of 6 items passed, 42 s
+   PASS  frozen       7 of 7 items passed, 74 s
+
+``make check-frozen`` compared the macros' places and orientations and the supply nets'
+wires on every layer between the two databases (``FROZEN PASS  7 macros, VDD 39850 boxes,
+VSS 40377 boxes``), and failed on its bad copy (bank 0 moved by a site, one VDD Metal5 strap
+removed), as it must. ``make report-paths`` on the round's database, at 8.6957 ns with the
+locked 0.2727 ns of uncertainty::
+
+   == Decoder loop: register to register inside u_mesh_decoder (DR-9)
+                                        0.382   slack (MET)
+   == Tile cache: the worst paths ending at a register of u_tile_cache
+                                        0.062   slack (MET)

@@ -39,6 +39,7 @@ eco115-1  b42f556 ECO 115   +0.055 ns 0.000 ns  +0.032 ns 0        0   n/a      
 closure-2 e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a       :doc:`calibrated_pass`
 route-6   4614b77 det.route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
 closure-3 506496a ECO       +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
+eco115-2  506496a ECO 115   +0.062 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`calibrated_pass`
 ========= ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
