@@ -307,3 +307,50 @@ locked 0.2727 ns of uncertainty::
                                         0.382   slack (MET)
    == Tile cache: the worst paths ending at a register of u_tile_cache
                                         0.062   slack (MET)
+
+Sign-off of both revisions (signoff-6, signoff-8, signoff-9)
+------------------------------------------------------------
+
+The first whole run on the 110 MHz database of closure-3 (signoff-6) found every check that
+had finished passing, and failed only on ``signoff/pending``: the rows for clock slew,
+port-register skew, electrical limits and routing had nothing left under them. The rows went
+(8906114), and both configurations ran whole with ``--record``, side by side at 7 jobs each,
+in about 45 minutes:
+
+=================== ================================== ==================================
+Check               signoff-8, 110 MHz                 signoff-9, 115 MHz
+=================== ================================== ==================================
+setup, slow         +0.176 ns, TNS 0                   +0.062 ns, TNS 0
+hold                +0.032 ns                          +0.031 ns
+clock slew, typ     91 ps worst, 0 of 7,672 over 150   pass
+port skew, clk      0.409 ns slow (0.5 allowed)        pass
+electrical          0 pins over; SRAM output 56.98 fF  pass
+IR drop             0.186% VDD, 0.148% VSS             pass
+DRC                 0 of 862 rules (no density)        pass
+LVS, routing        pass                               pass
+frozen, equivalence n/a, pass                          pass, pass
+mutants             96.7% and 70.0%, 7 survivors       baseline fails (below)
+verdict             SIGNOFF PASS                       SIGNOFF FAIL, mutants only
+=================== ================================== ==================================
+
+::
+
+   SIGNOFF PASS pahrump_warp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL pahrump_warp_115 (not signed off): 29 passed; failed: mutants; not applicable: rebuilt, levels, faults, record
+
+The 115 MHz mutant check stops before it draws a mutant::
+
+   error run: with no mutant on, run test=control of pahrump_warp_tb does not pass on the RTL as
+   Yosys reads it: BENCH FAIL control: frame start after the grant was not counted as skipped
+
+The bench binary that the check built was run again by hand at other offsets of the frame
+start after the upload request (``+race_ns``; 40 is the default): 36 and 38 ns give the frame
+accepted and pass, 40, 42 and 44 ns give the grant with SKIP_COUNT still at 4 and fail, and
+60 to 100 ns give the grant with the skip counted and pass. The RTL bench passes at every one
+of these offsets, and sign-off's gate-level simulation of the routed 115 MHz netlist passes its
+runs. The frame sequencer judges a frame start in the cycle it is high (skip, accept or overrun),
+so a frame start neither accepted nor counted means that the Yosys-read model saw it in a cycle
+where the enable was low or the frame busy, or never saw it. Whether that is an ordering
+difference between the two clocks in the zero-delay model or a frame start that the
+synthesised logic loses has not been found: a trace of the Yosys-read model had none of the
+block's internal signals, and there was no time for a second build.

@@ -40,6 +40,9 @@ closure-2 e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a      
 route-6   4614b77 det.route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
 closure-3 506496a ECO       +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
 eco115-2  506496a ECO 115   +0.062 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`calibrated_pass`
+signoff-6 506496a sign-off  n/a       n/a       n/a       0        0   n/a       :doc:`calibrated_pass`
+signoff-8 8906114 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`calibrated_pass`
+signoff-9 8906114 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`calibrated_pass`
 ========= ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -65,6 +68,14 @@ first route, on the tree stage of 9a713f8 and the flow's own extraction. Runs si
 signoff-5 read only slack, clocks and electrical limits (signoff-5 also routing, antenna and
 equivalence), before and after the closure round. Run corr-1 is the correlation of
 :doc:`estimate_correlation` on the database of route-3.
+
+Run signoff-6 is the first whole run on the database of closure-3; it was stopped once
+every check but DRC, mutants and record had read the layout, since the only failures were
+pending rows with nothing left under them (its setup and hold are those of signoff-8). Runs
+signoff-8 (110 MHz, SIGNOFF PASS) and signoff-9 (115 MHz, database of eco115-2, one check
+failed) are the whole runs with ``--record``, on the commit that emptied the pending list; two
+runs started before them without ``--record`` were stopped, since their record check could not
+pass against the figures of signoff-2.
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)

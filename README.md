@@ -10,103 +10,99 @@ clock, with a 115 MHz revision by timing ECO on the routed database.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed design of the third pass (runs route-5 and closure-1, drawn by
-the final stage of commit b42f556): the four cache banks in two rows with the cache band
-between them, the code stores and the row buffer along the south edge.
+The picture is the final 110 MHz layout (run closure-3, drawn by the final stage at commit
+506496a): the four cache banks in two rows with the cache band between them, the code stores
+and the row buffer along the south edge. The 115 MHz revision differs from it in 12 cells.
 
 ## Targets and results
 
-The design is **not signed off**. The 110 MHz revision of the third pass is routed to GDS
-with the calibrated wire model, the rebuilt clock tree and a post-route closure round. Its
-database of commit b42f556 was read by `signoff run --only slack,clocks,electrical,routing,antenna,equiv`
-(run signoff-5): setup and hold pass, antennas and equivalence pass, and routing fails with
-6 Metal2 shorts that the closure round made between clock and signal wires. The cause is
-found (the round held the clock wires FIXED, which the router does not see) and the ECO stage
-rewritten, but its first run on route-5 (closure-2, commit e9e8dd4) had not finished routing
-when these figures were taken, so the routed database of record is still closure-1's. The
-whole run (DRC, LVS, IR, power and the rest) has not been made on this layout, and the
-figures of those checks below are from signoff-2, the first pass. The RTL is frozen at 3631ef1, with one change after freeze
-(326a376, resets and Icarus-clean selects, for the failing four-state check).
+**The 110 MHz revision is signed off**: the whole run of `signoff run signoff/pahrump_warp.toml`
+on its final database gave SIGNOFF PASS (run signoff-8, commit 8906114, database of closure-3).
+**The 115 MHz revision is not**: its whole run (signoff-9, same commit) passed 29 checks and
+failed one, the mutant check, whose unmutated baseline fails the bench run `control` at
+8.6957 ns in the RTL as Yosys reads it (below and `signoff/pending`). Every layout, timing,
+equivalence and frozen check of the 115 MHz revision passed. Figures are from those two runs
+unless the Run column names another.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | 110 MHz (signoff-8) | 115 MHz (signoff-9) |
 |---|---|---|---|
-| Core clock | 110 MHz, slow corner 1.08 V 125 C, extracted | setup WNS +0.143 ns, TNS 0, met in both modes (-0.014 ns on 3 endpoints before the closure round) | signoff-5; signoff-4 |
-| Hold | every mode and corner | +0.032 ns at the fast corner, met (-0.035 ns on 6 endpoints before the closure round) | signoff-5; signoff-4 |
-| ECO clock | 115 MHz by ECO on the routed database | round 1 on the closure-1 database: extracted -0.240 ns at start, +0.055 ns after 11 instances (0.02%); +0.043 ns with the locked 0.2727 ns uncertainty; decoder loop (DR-9) +0.382 ns; not signed off | eco115-1, `make report-paths` |
-| Sustained rate | 0.95 pixels a cycle, 64 slots, 60-cycle memory | 0.996 (996 a kilocycle) | bench `workload`, RTL 326a376 |
-| Size | about 32,000 cells (an estimate before any RTL) | 47,851 logic cells at the first synthesis, the planned size in `doc/spec.rst` (the tile cache's 64-slot table, fill queues and replay buffer are flip-flops; 32 slots would save 10% and miss the rate) | trial-64 |
-| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um die (3,483,810 um2), 55.9% at the floorplan | place-5 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (floorplan check) | place-5 |
-| Clock tree | 150 ps slew at typical, fanout 8 | 389 ps on 3 of 7,672 pins (one pre-leaf net across the bank 2 row); fanout met; port-register skew 0.533 ns on 36 of 1,154 (0.5 allowed) | signoff-4 |
-| SRAM outputs | 64 fF | worst 64.39 fF on one pin (352 capture registers placed at their pins) | signoff-4 |
-| Electrical | Liberty limits | 3 SRAM inputs over slew (worst 0.625 ns against 0.595) | signoff-4, closure-1 |
-| Static IR drop | 3% per rail | 0.15% VDD, 0.11% VSS (first pass) | signoff-2 |
-| Routing | no short or rule fault | 6 Metal2 shorts between clock and signal wires after the closure round; the rewritten round stood at 18 in the router's count, unfinished | signoff-5; closure-2 |
-| DRC, LVS | clean | clean on the first pass; not run on the third | signoff-2 |
-| Coverage | 90% of lines and branches | 99.34% and 98.94% | signoff-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0%; every former survivor is killed by a unit bench (`doc/verification.rst`) | mutants-3, `make test-unit` |
-| Scan | 8 chains on clk, 1 on reg_clk | 8 x 948 or 949 flops and 85 (first pass database) | `make -C tests/scan check` |
-| No unknown control output after reset | four-state simulation on `rtl/` | pass | `make -C tests/xprop check`, RTL 326a376 |
+| Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.176 ns, TNS 0 | +0.062 ns, TNS 0 |
+| Hold | every mode and corner | +0.032 ns (fast corner) | +0.031 ns |
+| ECO size | at most 4% of the instances | n/a | 12 instances, 0.017% (eco115-2) |
+| Frozen layout | RTL, macros, pins, grid, clock tree kept | n/a | sign-off's frozen and equivalence checks pass; `make check-frozen` (macros, Metal5 straps, supply wires on every layer) passes |
+| Sustained rate | 0.95 pixels a cycle | 0.996 (996 a kilocycle; 939 on the steep keystone) | the same bench at 8.6957 ns |
+| Size | about 32,000 cells (an estimate before any RTL) | 47,851 logic cells at the first synthesis, the planned size in `doc/spec.rst` (the tile cache's 64-slot table, fill queues and replay buffer are flip-flops; 32 slots would save 10% and miss the rate); 98,793 cells in sign-off's synthesis count | the same netlist |
+| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,810 um2), 55.9% at the floorplan (place-5) | the same |
+| Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 91 ps worst slew, fanout met, port skew 0.409 ns (slow) | pass |
+| SRAM outputs | 64 fF | worst 56.98 fF | pass |
+| Electrical | Liberty limits | no pin over (worst slew 0.526 ns on an SRAM address, limit 0.595) | pass |
+| Static IR drop | 3% per rail | 0.186% VDD, 0.148% VSS | pass |
+| Routing, antennas | no short, open or rule fault | pass | pass |
+| DRC, LVS | clean | 0 violations of 862 KLayout rules (density not checked), LVS pass | pass |
+| Power | recorded | 34.5 mW on the workload | 36.0 mW |
+| Coverage | 90% of lines and branches | 99.36% and 98.98% | pass |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0%; every survivor is killed by a unit bench or the long run (`doc/verification.rst`) | failed: the baseline run `control` fails on the Yosys-read RTL |
+| DR-9 decoder loop | meets 115 MHz | n/a | +0.382 ns at 8.6957 ns, worst tile-cache path +0.062 ns (`make report-paths`) |
+| Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 948 or 949 flops and 85 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
+| No unknown control output after reset | four-state simulation on `rtl/` | pass (`make -C tests/xprop check`) | the same RTL |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: the estimate
-correlation in [runs/estimate_correlation.rst](runs/estimate_correlation.rst), the third
-pass in [runs/calibrated_pass.rst](runs/calibrated_pass.rst), the first pass and its two
-whole sign-off runs in [runs/first_full_pass.rst](runs/first_full_pass.rst).
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: the third pass,
+its closure round, its sign-off and the 115 MHz round in
+[runs/calibrated_pass.rst](runs/calibrated_pass.rst), the estimate correlation in
+[runs/estimate_correlation.rst](runs/estimate_correlation.rst), the first pass in
+[runs/first_full_pass.rst](runs/first_full_pass.rst). The run folders named here
+(`build/...`) are scratch and are not committed; `runs/signoff.csv` holds both runs' figures
+(written with `--record`).
 
 ## Status
 
 Closed:
 
-* Specification, interface, integration notes (pins and budgets by edge, clocks, resets,
-  feed points and IR share, scan, programming order), review table and reference model.
-* The whole RTL with all seven macros; the testbench with twelve runs, unit benches that
-  kill every former surviving mutant, check all long codes (DR-8) and place the upload
-  grant against frame start (R2-3), resets at their 200 ns minimum, and start-state runs
-  from all ones and random states (`make -C tests/start check`).
-* Four-state simulation on `rtl/` itself (326a376).
-* Calibrated wire model for every estimate (per-layer figures fitted to sign-off's
-  extraction; the platform's Metal5 capacitance was half the real one), and the flow's
-  own extraction brought to sign-off's corner scaling.
-* Outline fixed at the freeze figures with a 55% to 57% utilization gate; SRAM capture
-  registers placed at their pins.
-* Clock tree: gated subtrees rebuilt by place, fanout 8 on every clock net, one tap buffer
-  for each SRAM clock pin, no dummy loads.
-* A post-route ECO stage (`eco/eco_round.tcl`) that sizes first, gives new nets
-  parasitics from estimates, reroutes only touched nets and holds every unchanged clock net
-  as a special net while the router runs, so that the router can neither take it up nor
-  route over it; its record compares every wire before and after and was seen failing on a
-  bad round (`make eco-check-bad`). The 110 MHz flow ends with one closure round of it,
-  with edits of its own for clock edges, port-register skew and SRAM pins
-  (`eco/closure_edits.tcl`).
-* The 115 MHz mode keeps the locked 0.2727 ns setup uncertainty (3% of 8.6957 ns would be
-  0.261 ns); the ECO plan is in `doc/spec.rst`.
-* Hand-off views with each corner's SPEF scaled as sign-off does, each Liberty view in a
-  session of its own, one SDC a mode, and a view set per revision.
-* Own checks, each seen to fail on a bad input: scan shift, four-state, start states,
-  utilization, clock latency and skew, floorplan, and the frozen-layout comparison for the
-  ECO (`make check-frozen`).
+* Specification, interface, integration notes, review table and reference model; the whole
+  RTL with all seven macros, frozen at 3631ef1 with one change after the freeze (326a376,
+  resets and Icarus-clean selects for the failing four-state check).
+* The testbench with twelve runs, unit benches that kill every former surviving mutant,
+  check all long codes (DR-8) and place the upload grant against frame start (R2-3), resets at
+  their 200 ns minimum, start-state runs from all ones and random states.
+* The 110 MHz revision: calibrated wire model, the fixed outline, the rebuilt clock tree and
+  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-8).
+* The post-route ECO stage (`eco/eco_round.tcl`): sizing first, new nets estimated, only
+  touched nets rerouted, every unchanged clock net held (FIXED, with a copy of its shapes that
+  the router sees), changed cells moved off held clock wires, the real wires checked in a
+  session of its own, and a record that compares every wire and fails on a changed clock net
+  (`make eco-check-bad`).
+* The 115 MHz revision by one ECO round: 12 instances, no clock net changed, equivalence and
+  frozen checks pass, every layout and timing check of sign-off passes; DR-9 read on it.
+* Hand-off views of both revisions (`make views`, `make views REVISION=115`) and the own
+  checks (`make own-checks`: scan shift on both final netlists, four-state, start states,
+  utilization, clock latency and skew, frozen layout), each seen failing on its bad input.
 
-Open (each sign-off miss with its figure is in `signoff/pending`):
+Open (sign-off items and own items in `signoff/pending`):
 
-* Whole sign-off of the third pass, and so SIGNOFF PASS, has not been run; neither revision
-  is signed off and there is no release.
-* Routing: 6 Metal2 shorts from closure-1, whose detailed route held the clock wires FIXED
-  (`runs/calibrated_pass.rst`). The rewritten stage's first closure run (closure-2) stood at
-  18 Metal2 shorts in the router's count and had not finished; which wires they join has not
-  been read. The same stage serves the 115 MHz rounds.
-* Clock slew (3 pins, 389 ps at typical), port-register skew (0.533 ns on the fill queue's
-  data registers), three SRAM input slews and one SRAM output at 64.39 fF: the closure
-  round's edits address each (five registers, 47 fanout-1 buffers, twelve SRAM pins), but no
-  routed database with them exists yet.
-* The 115 MHz revision: one round ran on the closure-1 database (+0.043 ns at the locked
-  uncertainty, 11 instances), but on a layout with shorts and with FIXED clock wires; no
-  round on a clean 110 MHz database, no sign-off of either kind, and DR-9 has been read only
-  on that round. An RTL stage on the prefetcher's tag paths (`check_bank_addr` to
-  `u_prefetch.tile_x`, the worst at 115 MHz) was not attempted.
-* The estimate is still up to 0.3 ns optimistic on the worst paths at global route (coupling
-  varies 20% from net to net), against the 0.1 ns asked for; the 1 ns slew limit at global
-  route is the fix made for it and has not been measured on a routed database.
+* The 115 MHz revision is not signed off: sign-off's mutant check stops on its baseline. The
+  RTL as Yosys reads it, run through the bench run `control` at 8.6957 ns, shows the upload
+  grant while SKIP_COUNT stays at 4 when the frame start comes 40 to 44 ns after the upload
+  request is written; the frame start is neither accepted nor counted. The RTL bench passes at
+  every such offset, as do the gate-level simulation of the routed netlist and the whole
+  110 MHz run. The cause (an ordering difference between the clocks in a zero-delay model, or a
+  frame start that the synthesised logic loses in one cycle) has not been found, so release
+  1.0 has not been made and no `v1.0` tag exists.
+* The estimate at global route was up to 0.3 ns optimistic on the worst paths against the
+  0.1 ns asked for (corr-2, route-4); the routed databases met timing after the closure round,
+  and the estimate of the current flow has not been measured again.
 * Whole-frame behaviour is tested by a long run outside the signed-off bench (`make test-long`).
+* Of the closure round, why one held gated clock net (`clknet_gated_2156`) lost its wire in
+  the antenna round is not known; the round routes such a net again and lists it.
+* Sign-off's DRC did not check density.
+
+## Release
+
+Release 1.0 has not been made. It needs both revisions to pass sign-off from one clean
+checkout; at commit 8906114 the 110 MHz revision does (signoff-8) and the 115 MHz revision
+fails only the mutant check (signoff-9). With the open row in `signoff/pending`, sign-off reads
+that check as open (`signoff run signoff/pahrump_warp_115.toml --only mutants` gives SIGNOFF
+PARTIAL with `open: mutants`), so a whole 115 MHz run would now end SIGNOFF OPEN, not PASS.
+The views of both revisions were built from the databases of those runs.
 
 ## Using the repository
 
