@@ -581,8 +581,9 @@ Both bars pass in all three runs. mutants-4 left the same seven survivors as mut
 did not reach its mutants: its baseline, the unmutated RTL as Yosys reads it, fails the run
 ``control`` at 8.6957 ns (``frame start after the grant was not counted as skipped``) when
 the frame start follows the upload request by 40 to 44 ns (``+race_ns``), while the RTL bench
-passes at every offset from 36 to 100 ns. The cause has not been found, and the item stands
-in ``signoff/pending``. The figures do not move, because the
+passes at every offset from 36 to 100 ns. The same Yosys-read model built with its signals
+public passes at 40 ns, so the failure follows the simulator's build of the model, which
+points at a race; it has not been found, and the item stands in ``signoff/pending``. The figures do not move, because the
 prefetcher's left clip is now caught in the top-level bench while the frame
 flag resets of 326a376 brought two new survivors into the control draw, and
 every other new catch lies outside the signed-off runs.

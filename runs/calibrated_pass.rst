@@ -352,5 +352,10 @@ runs. The frame sequencer judges a frame start in the cycle it is high (skip, ac
 so a frame start neither accepted nor counted means that the Yosys-read model saw it in a cycle
 where the enable was low or the frame busy, or never saw it. Whether that is an ordering
 difference between the two clocks in the zero-delay model or a frame start that the
-synthesised logic loses has not been found: a trace of the Yosys-read model had none of the
-block's internal signals, and there was no time for a second build.
+synthesised logic loses has not been settled. A first trace build of the Yosys-read model
+(the check's Verilator command with ``--trace``) failed in the same way but traced none of the
+block's internal signals; a second (``--trace --trace-underscore --public-flat-rw``) passed
+at 40 ns. The same model thus passes or fails with the simulator's build options, which points
+at the order in which the simulator evaluates events in the model (a race between the bench,
+the two clocks and the block) rather than at logic that loses the frame start; neither the
+race nor its place has been found.

@@ -84,9 +84,9 @@ Open (sign-off items and own items in `signoff/pending`):
   grant while SKIP_COUNT stays at 4 when the frame start comes 40 to 44 ns after the upload
   request is written; the frame start is neither accepted nor counted. The RTL bench passes at
   every such offset, as do the gate-level simulation of the routed netlist and the whole
-  110 MHz run. The cause (an ordering difference between the clocks in a zero-delay model, or a
-  frame start that the synthesised logic loses in one cycle) has not been found, so release
-  1.0 has not been made and no `v1.0` tag exists.
+  110 MHz run, and the same Yosys-read model passes when built with its signals kept public
+  (`--public-flat-rw`). That points at a simulation race in the model rather than lost logic,
+  but the race has not been found, so release 1.0 has not been made and no `v1.0` tag exists.
 * The estimate at global route was up to 0.3 ns optimistic on the worst paths against the
   0.1 ns asked for (corr-2, route-4); the routed databases met timing after the closure round,
   and the estimate of the current flow has not been measured again.
