@@ -795,15 +795,18 @@ module pahrump_warp_tb;
         u_memory.allowed_base = IMAGE0;
         u_memory.restrict_image = 1;
         u_stream.start_frame(4096);
+        // The frame start is driven 1 ns after the clock edge: driven at the edge, it raced
+        // with the block in the Yosys-read model of sign-off's mutant check at 8.6957 ns, which
+        // then missed the pulse at race_ns 40 to 44 (neither frame nor skip).
         fork
             write_register(CTRL, ENABLE | UPLOAD_REQ);
             begin
                 wait (reg_req);
                 #(race_ns * 1ns);
                 @(posedge clk);
-                frame_start <= 1'b1;
+                #(1ns) frame_start <= 1'b1;
                 @(posedge clk);
-                frame_start <= 1'b0;
+                #(1ns) frame_start <= 1'b0;
             end
         join
         read_register(STATUS, data);
