@@ -15,7 +15,7 @@ the pin counts per edge, have no row.
 The column "Status" is for the current RTL (commit 326a376). Bench results
 are from ``signoff run --only bench``, the long run and the unit benches
 (``make -C tests/unit test``) on that RTL. Checks that need a netlist or
-layout come from the whole sign-off runs signoff-8 (110 MHz) and signoff-9
+layout come from the whole sign-off runs signoff-10 (110 MHz) and signoff-11
 (115 MHz) on the layout of RTL 326a376, and from signoff-2 (RTL 3631ef1)
 where a row names it. A row stays
 open until every test or run that covers it has passed.

@@ -6,10 +6,8 @@ Pahrump-warp is a flat hard block of 2,118.72 x 1,644.30 um (core 2,058.24 x
 Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
-to the top level. The 110 MHz revision is signed off (run signoff-8); the
-115 MHz revision passed every layout and timing check of its whole run
-(signoff-9) but not the mutant check, and so is not signed off. What remains
-open is listed under "Open items" below.
+to the top level. Both revisions are signed off (runs signoff-10 and
+signoff-11); what remains open is listed under "Open items" below.
 
 Pins and budgets
 ----------------
@@ -261,14 +259,9 @@ are the typical one times 1.12 and 0.88, as in the table above.
 Open items
 ----------
 
-``signoff/pending`` holds one sign-off item, the 115 MHz mutant check: its
-baseline, the RTL as Yosys reads it, fails the bench run ``control`` at
-8.6957 ns in one window of frame start against upload request (the frame
-start is neither accepted nor counted in ``SKIP_COUNT``). The RTL bench and
-the gate-level simulation of the routed netlist count it. Until the cause is
-known, a top level that relies on ``SKIP_COUNT`` being exact when a frame
-start and an upload request meet within a few cycles at 115 MHz should not.
-These remain as well:
+``signoff/pending`` is empty: every item that sign-off judges passes in the
+whole runs of both revisions (signoff-10, signoff-11). These remain for the
+top level:
 
 * The block has 47,851 logic cells at its first synthesis against the
   requirements' estimate of about 32,000 (:doc:`spec`, cell count).

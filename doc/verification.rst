@@ -574,16 +574,19 @@ Run       RTL and testbench                       All              Control      
 mutants-1 dd487d3, the testbench of dd487d3       29 of 30 (96.7%) 14 of 20 (70.0%) 7
 mutants-3 326a376, the testbench described here   29 of 30 (96.7%) 14 of 20 (70.0%) 7
 mutants-4 326a376, in the whole run signoff-8     29 of 30 (96.7%) 14 of 20 (70.0%) 7
+mutants-5 326a376, a87d444 bench, signoff-10     29 of 30 (96.7%) 14 of 20 (70.0%) 7
+mutants-6 the same at 115 MHz, signoff-11        29 of 30 (96.7%) 14 of 20 (70.0%) 7
 ========= ======================================= ================ ================ =========
 
-Both bars pass in all three runs. mutants-4 left the same seven survivors as mutants-3
-(sign-off's mutants 8, 91, 94, 101, 103, 104 and 108). In the 115 MHz configuration the check
-did not reach its mutants: its baseline, the unmutated RTL as Yosys reads it, fails the run
-``control`` at 8.6957 ns (``frame start after the grant was not counted as skipped``) when
-the frame start follows the upload request by 40 to 44 ns (``+race_ns``), while the RTL bench
-passes at every offset from 36 to 100 ns. The same Yosys-read model built with its signals
-public passes at 40 ns, so the failure follows the simulator's build of the model, which
-points at a race; it has not been found, and the item stands in ``signoff/pending``. The figures do not move, because the
+Both bars pass in every run listed. mutants-4 to mutants-6 left the same seven survivors as
+mutants-3 (sign-off's mutants 8, 91, 94, 101, 103, 104 and 108). In the 115 MHz configuration
+the check first stopped on its baseline (signoff-9): the unmutated RTL as Yosys reads it failed
+the run ``control`` at 8.6957 ns (``frame start after the grant was not counted as skipped``)
+when the frame start followed the upload request by 40 to 44 ns (``+race_ns``), while the RTL
+bench passed at every offset from 36 to 100 ns, and the same model built with public signals
+passed at 40 ns. The bench drove that frame start at the clock edge, and the model then raced
+with it. Driven 1 ns after the edge (a87d444), the model passes at every offset from 36 to
+60 ns, and the check passes in both configurations (mutants-5, mutants-6). The figures do not move, because the
 prefetcher's left clip is now caught in the top-level bench while the frame
 flag resets of 326a376 brought two new survivors into the control draw, and
 every other new catch lies outside the signed-off runs.

@@ -359,3 +359,22 @@ at 40 ns. The same model thus passes or fails with the simulator's build options
 at the order in which the simulator evaluates events in the model (a race between the bench,
 the two clocks and the block) rather than at logic that loses the frame start; neither the
 race nor its place has been found.
+
+The bench fix and the sign-off of both revisions (signoff-10, signoff-11)
+-------------------------------------------------------------------------
+
+The bench now drives the close-race frame start of the run ``control`` 1 ns after the clock
+edge (a87d444). The mutant check's own Verilator build of the Yosys-read model, rebuilt by
+hand with that bench, passes at ``+race_ns`` 36, 38, 40, 42, 44 and 60. Both configurations
+then ran whole again with ``--record`` on the same databases, side by side at 7 jobs each, in
+50 minutes::
+
+   SIGNOFF PASS pahrump_warp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pahrump_warp_115: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Their figures are those of signoff-8 and signoff-9 (setup +0.176 and +0.062 ns, hold +0.032 and
++0.031 ns, power 34.5 and 36.0 mW), and the mutant check passed in both at 96.7% and 70.0%
+with the same seven survivors. ``runs/signoff.csv`` was written by them and did not change.
+Sign-off's equivalence check notes that 3 of its 25,156 compare points
+(``u_mesh_encoder.pack_word[0]`` and the two steppers' ``delta2_low[0]``) rest on 20,000
+random cycles, not on a proof.

@@ -5,45 +5,47 @@ One row for each flow run that decided something. Timing is at the slow
 corner (setup) and the fast corner (hold), with 5% derates and 3%
 uncertainty. Area is standard cells without macros.
 
-========= ======= ========= ========= ========= ========= ======== === ========= =======================
-Run       Commit  Stage     Setup WNS Setup TNS Hold WNS  Overflow DRC Cell area Record
-========= ======= ========= ========= ========= ========= ======== === ========= =======================
-trial-64  54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,282,202 :doc:`trial_synthesis`
-trial-32  54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,136,077 :doc:`trial_synthesis`
-place-1   b4e70bf placement -0.817 ns -166.6 ns -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
-place-2   b4e70bf placement +0.030 ns 0.000 ns  -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
-place-3   66c61fa placement +0.021 ns 0.000 ns  -0.351 ns not run  n/a 914,280   :doc:`placement_repair`
-cts-1     b48fe83 tree      +0.401 ns 0.000 ns  +0.050 ns not run  n/a 1,072,428 :doc:`first_full_pass`
-grt-1     b48fe83 gl. route +0.125 ns 0.000 ns  +0.008 ns 0        n/a n/a       :doc:`first_full_pass`
-route-1   fc7d564 det.route n/a       n/a       n/a       0        0   n/a       :doc:`first_full_pass`
-place-4   fc7d564 placement +0.015 ns 0.000 ns  -0.354 ns not run  n/a 914,280   :doc:`first_full_pass`
-cts-2     fc7d564 tree      +0.150 ns 0.000 ns  +0.046 ns not run  n/a n/a       :doc:`first_full_pass`
-grt-2     fc7d564 gl. route +0.067 ns 0.000 ns  -0.024 ns 0        n/a n/a       :doc:`first_full_pass`
-signoff-1 1f65828 sign-off  -0.985 ns -92.78 ns -1.799 ns 0        0   1,083,456 :doc:`first_full_pass`
-repair-1  d2c5d32 repair    -2.155 ns -495.4 ns -0.395 ns 0        0   n/a       :doc:`first_full_pass`
-signoff-2 9c2026b sign-off  -0.985 ns -92.77 ns -0.094 ns 0        0   1,083,456 :doc:`first_full_pass`
-grt-3     c3c49f8 gl. route -0.007 ns -0.007 ns -0.011 ns 0        n/a n/a       :doc:`first_full_pass`
-signoff-3 c3c49f8 sign-off  -0.668 ns -2.357 ns -0.169 ns 0        0   n/a       :doc:`first_full_pass`
-corr-1    c3c49f8 sign-off  -0.668 ns -2.357 ns -0.169 ns 0        0   n/a       :doc:`estimate_correlation`
-place-5   9a713f8 placement +0.055 ns 0.000 ns  -0.382 ns not run  n/a 912,179   :doc:`calibrated_pass`
-cts-3     9a713f8 tree      +0.184 ns 0.000 ns  +0.051 ns not run  n/a n/a       :doc:`calibrated_pass`
-grt-4     9a713f8 gl. route +0.123 ns 0.000 ns  +0.064 ns 0        n/a n/a       :doc:`calibrated_pass`
-route-4   9a713f8 det.route -0.028 ns -0.028 ns +0.042 ns 0        0   n/a       :doc:`calibrated_pass`
-cts-4     2c8f1df tree      +0.061 ns 0.000 ns  +0.049 ns not run  n/a n/a       :doc:`calibrated_pass`
-grt-5     e0b3144 gl. route +0.059 ns 0.000 ns  -0.025 ns 0        n/a n/a       :doc:`calibrated_pass`
-route-5   e0b3144 det.route -0.014 ns -0.028 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
-signoff-4 e0b3144 sign-off  -0.014 ns -0.028 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
-closure-1 b42f556 ECO       +0.143 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
-signoff-5 b42f556 sign-off  +0.143 ns 0.000 ns  +0.032 ns 0        8   n/a       :doc:`calibrated_pass`
-eco115-1  b42f556 ECO 115   +0.055 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
-closure-2 e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a       :doc:`calibrated_pass`
-route-6   4614b77 det.route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
-closure-3 506496a ECO       +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
-eco115-2  506496a ECO 115   +0.062 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`calibrated_pass`
-signoff-6 506496a sign-off  n/a       n/a       n/a       0        0   n/a       :doc:`calibrated_pass`
-signoff-8 8906114 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`calibrated_pass`
-signoff-9 8906114 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`calibrated_pass`
-========= ======= ========= ========= ========= ========= ======== === ========= =======================
+========== ======= ========= ========= ========= ========= ======== === ========= =======================
+Run        Commit  Stage     Setup WNS Setup TNS Hold WNS  Overflow DRC Cell area Record
+========== ======= ========= ========= ========= ========= ======== === ========= =======================
+trial-64   54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,282,202 :doc:`trial_synthesis`
+trial-32   54effd9 synthesis n/a       n/a       n/a       n/a      n/a 1,136,077 :doc:`trial_synthesis`
+place-1    b4e70bf placement -0.817 ns -166.6 ns -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
+place-2    b4e70bf placement +0.030 ns 0.000 ns  -0.352 ns not run  n/a 914,280   :doc:`placement_repair`
+place-3    66c61fa placement +0.021 ns 0.000 ns  -0.351 ns not run  n/a 914,280   :doc:`placement_repair`
+cts-1      b48fe83 tree      +0.401 ns 0.000 ns  +0.050 ns not run  n/a 1,072,428 :doc:`first_full_pass`
+grt-1      b48fe83 gl. route +0.125 ns 0.000 ns  +0.008 ns 0        n/a n/a       :doc:`first_full_pass`
+route-1    fc7d564 det.route n/a       n/a       n/a       0        0   n/a       :doc:`first_full_pass`
+place-4    fc7d564 placement +0.015 ns 0.000 ns  -0.354 ns not run  n/a 914,280   :doc:`first_full_pass`
+cts-2      fc7d564 tree      +0.150 ns 0.000 ns  +0.046 ns not run  n/a n/a       :doc:`first_full_pass`
+grt-2      fc7d564 gl. route +0.067 ns 0.000 ns  -0.024 ns 0        n/a n/a       :doc:`first_full_pass`
+signoff-1  1f65828 sign-off  -0.985 ns -92.78 ns -1.799 ns 0        0   1,083,456 :doc:`first_full_pass`
+repair-1   d2c5d32 repair    -2.155 ns -495.4 ns -0.395 ns 0        0   n/a       :doc:`first_full_pass`
+signoff-2  9c2026b sign-off  -0.985 ns -92.77 ns -0.094 ns 0        0   1,083,456 :doc:`first_full_pass`
+grt-3      c3c49f8 gl. route -0.007 ns -0.007 ns -0.011 ns 0        n/a n/a       :doc:`first_full_pass`
+signoff-3  c3c49f8 sign-off  -0.668 ns -2.357 ns -0.169 ns 0        0   n/a       :doc:`first_full_pass`
+corr-1     c3c49f8 sign-off  -0.668 ns -2.357 ns -0.169 ns 0        0   n/a       :doc:`estimate_correlation`
+place-5    9a713f8 placement +0.055 ns 0.000 ns  -0.382 ns not run  n/a 912,179   :doc:`calibrated_pass`
+cts-3      9a713f8 tree      +0.184 ns 0.000 ns  +0.051 ns not run  n/a n/a       :doc:`calibrated_pass`
+grt-4      9a713f8 gl. route +0.123 ns 0.000 ns  +0.064 ns 0        n/a n/a       :doc:`calibrated_pass`
+route-4    9a713f8 det.route -0.028 ns -0.028 ns +0.042 ns 0        0   n/a       :doc:`calibrated_pass`
+cts-4      2c8f1df tree      +0.061 ns 0.000 ns  +0.049 ns not run  n/a n/a       :doc:`calibrated_pass`
+grt-5      e0b3144 gl. route +0.059 ns 0.000 ns  -0.025 ns 0        n/a n/a       :doc:`calibrated_pass`
+route-5    e0b3144 det.route -0.014 ns -0.028 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
+signoff-4  e0b3144 sign-off  -0.014 ns -0.028 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
+closure-1  b42f556 ECO       +0.143 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
+signoff-5  b42f556 sign-off  +0.143 ns 0.000 ns  +0.032 ns 0        8   n/a       :doc:`calibrated_pass`
+eco115-1   b42f556 ECO 115   +0.055 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
+closure-2  e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a       :doc:`calibrated_pass`
+route-6    4614b77 det.route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
+closure-3  506496a ECO       +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
+eco115-2   506496a ECO 115   +0.062 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`calibrated_pass`
+signoff-6  506496a sign-off  n/a       n/a       n/a       0        0   n/a       :doc:`calibrated_pass`
+signoff-8  8906114 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`calibrated_pass`
+signoff-9  8906114 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`calibrated_pass`
+signoff-10 a87d444 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`calibrated_pass`
+signoff-11 a87d444 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`calibrated_pass`
+========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
 ran from ``scan_en`` to the register-side flops and was a fault of the flow's
@@ -75,7 +77,8 @@ pending rows with nothing left under them (its setup and hold are those of signo
 signoff-8 (110 MHz, SIGNOFF PASS) and signoff-9 (115 MHz, database of eco115-2, one check
 failed) are the whole runs with ``--record``, on the commit that emptied the pending list; two
 runs started before them without ``--record`` were stopped, since their record check could not
-pass against the figures of signoff-2.
+pass against the figures of signoff-2. Runs signoff-10 (110 MHz) and signoff-11 (115 MHz) are
+the whole runs on the same databases after the bench fix of a87d444, both SIGNOFF PASS.
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)

@@ -16,21 +16,21 @@ and the row buffer along the south edge. The 115 MHz revision differs from it in
 
 ## Targets and results
 
-**The 110 MHz revision is signed off**: the whole run of `signoff run signoff/pahrump_warp.toml`
-on its final database gave SIGNOFF PASS (run signoff-8, commit 8906114, database of closure-3).
-**The 115 MHz revision is not**: its whole run (signoff-9, same commit) passed 29 checks and
-failed one, the mutant check, whose unmutated baseline fails the bench run `control` at
-8.6957 ns in the RTL as Yosys reads it (below and `signoff/pending`). Every layout, timing,
-equivalence and frozen check of the 115 MHz revision passed. Figures are from those two runs
-unless the Run column names another.
+**Both revisions are signed off.** The whole runs of `signoff run` on the final databases gave
+SIGNOFF PASS at commit a87d444: run signoff-10 for the 110 MHz revision
+(`signoff/pahrump_warp.toml`, database of closure-3) and run signoff-11 for the 115 MHz
+revision (`signoff/pahrump_warp_115.toml`, database of eco115-2). Figures are from those two
+runs unless the cell names another run. The databases were built in this build folder from
+synthesis with the committed flow (stages at 10 threads, the 115 MHz round at 8); release 1.0
+(one `make signoff` from a clean checkout) has not been run, see Release below.
 
-| Target | Requirement | 110 MHz (signoff-8) | 115 MHz (signoff-9) |
+| Target | Requirement | 110 MHz (signoff-10) | 115 MHz (signoff-11) |
 |---|---|---|---|
 | Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.176 ns, TNS 0 | +0.062 ns, TNS 0 |
 | Hold | every mode and corner | +0.032 ns (fast corner) | +0.031 ns |
 | ECO size | at most 4% of the instances | n/a | 12 instances, 0.017% (eco115-2) |
 | Frozen layout | RTL, macros, pins, grid, clock tree kept | n/a | sign-off's frozen and equivalence checks pass; `make check-frozen` (macros, Metal5 straps, supply wires on every layer) passes |
-| Sustained rate | 0.95 pixels a cycle | 0.996 (996 a kilocycle; 939 on the steep keystone) | the same bench at 8.6957 ns |
+| Sustained rate | 0.95 pixels a cycle | 0.996 (996 a kilocycle; 939 on the steep keystone) | 0.996 (996; 939 steep), the bench at 8.6957 ns |
 | Size | about 32,000 cells (an estimate before any RTL) | 47,851 logic cells at the first synthesis, the planned size in `doc/spec.rst` (the tile cache's 64-slot table, fill queues and replay buffer are flip-flops; 32 slots would save 10% and miss the rate); 98,793 cells in sign-off's synthesis count | the same netlist |
 | Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,810 um2), 55.9% at the floorplan (place-5) | the same |
 | Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 91 ps worst slew, fanout met, port skew 0.409 ns (slow) | pass |
@@ -41,7 +41,7 @@ unless the Run column names another.
 | DRC, LVS | clean | 0 violations of 862 KLayout rules (density not checked), LVS pass | pass |
 | Power | recorded | 34.5 mW on the workload | 36.0 mW |
 | Coverage | 90% of lines and branches | 99.36% and 98.98% | pass |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0%; every survivor is killed by a unit bench or the long run (`doc/verification.rst`) | failed: the baseline run `control` fails on the Yosys-read RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0%; every survivor is killed by a unit bench or the long run (`doc/verification.rst`) | 96.7% and 70.0%, the same seven survivors |
 | DR-9 decoder loop | meets 115 MHz | n/a | +0.382 ns at 8.6957 ns, worst tile-cache path +0.062 ns (`make report-paths`) |
 | Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 948 or 949 flops and 85 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
 | No unknown control output after reset | four-state simulation on `rtl/` | pass (`make -C tests/xprop check`) | the same RTL |
@@ -65,28 +65,22 @@ Closed:
   check all long codes (DR-8) and place the upload grant against frame start (R2-3), resets at
   their 200 ns minimum, start-state runs from all ones and random states.
 * The 110 MHz revision: calibrated wire model, the fixed outline, the rebuilt clock tree and
-  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-8).
+  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-10).
 * The post-route ECO stage (`eco/eco_round.tcl`): sizing first, new nets estimated, only
   touched nets rerouted, every unchanged clock net held (FIXED, with a copy of its shapes that
   the router sees), changed cells moved off held clock wires, the real wires checked in a
   session of its own, and a record that compares every wire and fails on a changed clock net
   (`make eco-check-bad`).
-* The 115 MHz revision by one ECO round: 12 instances, no clock net changed, equivalence and
-  frozen checks pass, every layout and timing check of sign-off passes; DR-9 read on it.
+* The 115 MHz revision by one ECO round: 12 instances, no clock net changed, signed off
+  (SIGNOFF PASS, signoff-11); DR-9 read on it. Its mutant check first failed its baseline
+  (signoff-9) on a race between the bench's frame start and the block at the clock edge, which
+  the bench now avoids by driving that pulse 1 ns after the edge (a87d444).
 * Hand-off views of both revisions (`make views`, `make views REVISION=115`) and the own
   checks (`make own-checks`: scan shift on both final netlists, four-state, start states,
   utilization, clock latency and skew, frozen layout), each seen failing on its bad input.
 
-Open (sign-off items and own items in `signoff/pending`):
+Open (`signoff/pending` is empty; these are the project's own):
 
-* The 115 MHz revision is not signed off: sign-off's mutant check stops on its baseline. The
-  RTL as Yosys reads it, run through the bench run `control` at 8.6957 ns, shows the upload
-  grant while SKIP_COUNT stays at 4 when the frame start comes 40 to 44 ns after the upload
-  request is written; the frame start is neither accepted nor counted. The RTL bench passes at
-  every such offset, as do the gate-level simulation of the routed netlist and the whole
-  110 MHz run, and the same Yosys-read model passes when built with its signals kept public
-  (`--public-flat-rw`). That points at a simulation race in the model rather than lost logic,
-  but the race has not been found, so release 1.0 has not been made and no `v1.0` tag exists.
 * The estimate at global route was up to 0.3 ns optimistic on the worst paths against the
   0.1 ns asked for (corr-2, route-4); the routed databases met timing after the closure round,
   and the estimate of the current flow has not been measured again.
@@ -97,12 +91,11 @@ Open (sign-off items and own items in `signoff/pending`):
 
 ## Release
 
-Release 1.0 has not been made. It needs both revisions to pass sign-off from one clean
-checkout; at commit 8906114 the 110 MHz revision does (signoff-8) and the 115 MHz revision
-fails only the mutant check (signoff-9). With the open row in `signoff/pending`, sign-off reads
-that check as open (`signoff run signoff/pahrump_warp_115.toml --only mutants` gives SIGNOFF
-PARTIAL with `open: mutants`), so a whole 115 MHz run would now end SIGNOFF OPEN, not PASS.
-The views of both revisions were built from the databases of those runs.
+Release 1.0 has not been made. Both revisions pass sign-off at commit a87d444 (signoff-10,
+signoff-11), but on databases built step by step in one build folder, not by one
+`make signoff` from a clean checkout, which the release asks for and which takes about three
+hours (flow, closure round, final stage, 115 MHz round, views, two whole sign-off runs and the
+own checks). No `v1.0` tag exists yet.
 
 ## Using the repository
 
@@ -125,7 +118,7 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make own-checks` | Scan shift and four-state simulations, utilization and clock reports, each with its failing input |
 | `make signoff` | Both revisions from a clean checkout to GDS, their views, both whole sign-off runs and the own checks (hours) |
-| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run`, 20.8 minutes at 8 threads from a clean checkout of 4f61f44 with an empty HOME) |
+| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs; both passed) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
