@@ -12,7 +12,7 @@ needs it, and it never evicts a pinned slot. A demand miss ignores the pins
 single-port banks whose output register is held between reads (Pahrump-warp
 architecture, Pixel order and cache).
 
-We checked this protocol with two Murphi models before writing the RTL, at
+This protocol was checked with two Murphi models before the RTL was written, at
 the smallest size at which two tiles fight over one slot. Both are in
 ``model/murphi`` and run with ``make -C model/murphi all`` (Rumur, outside
 CI). The models found two faults in the protocol as first written and one
@@ -241,7 +241,7 @@ Two checks could not be made to fail. With the held flags left set at frame
 start, no error is found, because the first hit in a new frame needs a fill
 and every fill writes every bank, which clears the flags. With frame start
 no longer waiting for fills, no error is found either, because no fill is
-ever in flight when the last request of a frame retires. We keep both rules
+ever in flight when the last request of a frame retires. Both rules stay
 in the RTL, but the models do not exercise them.
 
 What the models leave out

@@ -103,7 +103,7 @@ sign-off is computed for exactly these feed points
 recompute the drop.
 
 The static drop may reach 3% of the 1.2 V supply on each rail, and the drops
-of the top level and the block add. We take 1% (12 mV) for the block, from
+of the top level and the block add. The block takes 1% (12 mV), from
 the feed points to the cells, and leave 2% (24 mV) to the top level, from its
 supply to the feed points. Signoff-2 computed 0.15% (1.82 mV) on VDD and
 0.11% (1.26 mV) on VSS for the workload at the typical corner (37.9 mW),

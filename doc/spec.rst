@@ -496,7 +496,7 @@ planned size either. It only sets the ceiling of sign-off's synthesis size
 check, which passes up to 1.5 times that figure, or 96,000 logic cells
 (signoff-2 counted 47,776).
 
-To see where the cells are, we synthesized the frozen RTL (commit 3631ef1)
+To see where the cells are, the frozen RTL (commit 3631ef1) was synthesized
 again with every module kept (run synth-hier), using the flow's own ORFS
 settings::
 

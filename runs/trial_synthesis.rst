@@ -4,8 +4,8 @@ Trial synthesis and the slot count
 The first synthesis of the whole RTL (commit 54effd9, ORFS synthesis with
 ``flow/config.mk``, ABC area script, flat) sets ``TILE_SLOTS``. The
 requirements plan about 32,000 cells and accept 32 to 64 slots, whichever
-comes nearest. We synthesized both ends and ran the workload and steep bench
-runs on each. The 32-slot figures come from a copy of the tree with the
+comes nearest. Both ends were synthesized, and the workload and steep bench
+runs were made on each. The 32-slot figures come from a copy of the tree with the
 parameter's default changed, because the bench may not override it.
 
 ============================ ============= =============
