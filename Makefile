@@ -54,12 +54,32 @@ own-checks:
 
 # Both revisions from this checkout to GDS, their views, the whole sign-off of each and the own
 # checks (hours, outside CI). Every part runs, and the target fails if any part failed.
+# The thread counts are pinned, since a stage repeats its layout exactly only at the same
+# count: the flow and the closure round at 10, the 115 MHz round at 8, as the recorded
+# databases were built. The 110 MHz sign-off runs beside the 115 MHz round, the decoder-loop
+# report and the views; each sign-off run writes its output to build/signoff/NAME.log.
+FLOW_THREADS ?= 10
+ECO_THREADS ?= 8
+SIGNOFF_JOBS ?= 7
 signoff:
-	$(MAKE) final eco-115 views
+	$(MAKE) final THREADS=$(FLOW_THREADS)
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/pahrump_warp -j $(THREADS) || status=1; \
-	signoff run signoff/pahrump_warp_115.toml --out build/signoff/pahrump_warp_115 -j $(THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run $(CONFIG) --out build/signoff/pahrump_warp -j $(SIGNOFF_JOBS) \
+	    > build/signoff/pahrump_warp.log 2>&1 & pid110=$$!; \
+	$(MAKE) eco-115 THREADS=$(ECO_THREADS) || status=1; \
+	if [ $$status = 0 ]; then \
+	    signoff run signoff/pahrump_warp_115.toml --out build/signoff/pahrump_warp_115 \
+	        -j $(SIGNOFF_JOBS) > build/signoff/pahrump_warp_115.log 2>&1 & pid115=$$!; \
+	    $(MAKE) report-paths THREADS=1 || status=1; \
+	    $(MAKE) views THREADS=1 || status=1; \
+	    $(MAKE) views REVISION=115 THREADS=1 || status=1; \
+	    wait $$pid115 || status=1; \
+	    tail -n 1 build/signoff/pahrump_warp_115.log; \
+	fi; \
+	wait $$pid110 || status=1; \
+	tail -n 1 build/signoff/pahrump_warp.log; \
+	$(MAKE) own-checks THREADS=$(ECO_THREADS) || status=1; \
 	exit $$status
 
 # The decoder loop (DR-9) and the worst cache paths of the last 115 MHz round at 8.6957 ns,
