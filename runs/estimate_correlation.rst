@@ -98,3 +98,42 @@ hold margin of 0.1 ns at global route.
 What was not done here: the correlation at placement compares ideal clocks with a built
 tree and was not tabulated for route-3. The check that the calibrated flow meets the 0.1 ns
 bound on a database built with it is in the record of the next pass.
+
+The current flow (corr-3)
+-------------------------
+
+Run corr-3 repeated the comparison on the databases of route-6, the flow of the signed-off
+revisions before its closure round: ``grt.odb`` estimated as the flow estimates it at global
+route, against the extraction of ``route.odb`` (the same scripts, at f54fc18, two threads).
+The 20 worst endpoints of each path group after extraction were compared. On the core clock
+the global-route estimate is optimistic on every setup endpoint and on 19 of the 20 hold
+endpoints:
+
+======================================================== ========= ========= ==========
+Endpoint                                                 Extracted Global rt. Difference
+======================================================== ========= ========= ==========
+setup WNS                                                -0.015    +0.059    0.074
+``u_prefetch.tile_y[3]/D``                               -0.015    +0.064    0.079
+``u_prefetch.tile_x[4]/D``                               -0.011    +0.059    0.070
+``slot_state[8]/D``                                      +0.052    +0.190    0.138
+``slot_state[38]/D``                                     +0.065    +0.178    0.113
+``slot_state[26]/D``                                     +0.073    +0.236    0.163
+hold WNS (fast)                                          -0.035    -0.025    0.010
+``g_slot[40].pin[13]/SCD`` hold                          -0.035    +0.077    0.112
+``g_slot[40].pin[1]/SCD`` hold                           -0.018    +0.154    0.172
+``g_slot[47].pin[13]/SCD`` hold                          +0.019    +0.141    0.122
+======================================================== ========= ========= ==========
+
+Of the 20 setup endpoints on the core clock, 17 are within 0.1 ns (0.047 to 0.093 ns
+optimistic), and the worst slack is 0.074 ns optimistic. The three outside are slot-state
+registers, 0.113 to 0.163 ns. Of the 20 hold endpoints, 12 are within 0.1 ns, and the eight
+outside (0.105 to 0.172 ns) are scan-data pins of slots 34, 40 and 47, whose margin depends on the
+routed skew of their gated clock branches more than on data wires. The other path groups
+(register clock, resets, ports) have 3 ns or more of slack, and there the estimate is mostly
+pessimistic, by up to 0.3 ns, and by 2.0 ns on four ``u_reg_bridge`` capture registers.
+
+So the gap has come down from about 0.3 ns (corr-2) to 0.07 ns at the worst slack, but 0.1 ns
+is still exceeded on 3 of 20 setup and 8 of 20 hold endpoints of the core clock. The flow's hold
+margin of 0.1 ns at global route covers most of the hold gap, and the closure round repairs the
+rest on the extraction (closure-3). The table comes from ``scripts/rc_correlation.py`` on the
+two sessions' output, which are not committed.

@@ -38,6 +38,7 @@ signoff-5  b42f556 sign-off  +0.143 ns 0.000 ns  +0.032 ns 0        8   n/a     
 eco115-1   b42f556 ECO 115   +0.055 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
 closure-2  e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a       :doc:`calibrated_pass`
 route-6    4614b77 det.route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
+corr-3     f54fc18 gl. route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`estimate_correlation`
 closure-3  506496a ECO       +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
 eco115-2   506496a ECO 115   +0.062 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`calibrated_pass`
 signoff-6  506496a sign-off  n/a       n/a       n/a       0        0   n/a       :doc:`calibrated_pass`
@@ -69,7 +70,8 @@ Metal2 shorts when this record was written, with the round not finished. Run rou
 first route, on the tree stage of 9a713f8 and the flow's own extraction. Runs signoff-4 and
 signoff-5 read only slack, clocks and electrical limits (signoff-5 also routing, antenna and
 equivalence), before and after the closure round. Run corr-1 is the correlation of
-:doc:`estimate_correlation` on the database of route-3.
+:doc:`estimate_correlation` on the database of route-3, and corr-3 the same comparison on
+route-6, whose figures are the extraction's.
 
 Run signoff-6 is the first whole run on the database of closure-3; it was stopped once
 every check but DRC, mutants and record had read the layout, since the only failures were

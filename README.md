@@ -81,9 +81,11 @@ Closed:
 
 Open (`signoff/pending` is empty; these are the project's own):
 
-* The estimate at global route was up to 0.3 ns optimistic on the worst paths against the
-  0.1 ns asked for (corr-2, route-4); the routed databases met timing after the closure round,
-  and the estimate of the current flow has not been measured again.
+* The estimate at global route against extraction on the current flow (corr-3, route-6):
+  0.074 ns optimistic at the worst setup slack, but more than the 0.1 ns asked for on 3 of the
+  20 worst setup endpoints (up to 0.163 ns) and 8 of the 20 worst hold endpoints (up to
+  0.172 ns, scan-data pins of three slots); it was about 0.3 ns at corr-2. The closure round
+  repairs what is left on the extraction.
 * Whole-frame behaviour is tested by a long run outside the signed-off bench (`make test-long`).
 * Of the closure round, why one held gated clock net (`clknet_gated_2156`) lost its wire in
   the antenna round is not known; the round routes such a net again and lists it.
