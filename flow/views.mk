@@ -42,7 +42,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
-.PHONY: views report-utilization report-utilization-bad report-clocks report-clocks-bad
+.PHONY: views report-utilization report-utilization-bad report-clocks report-clocks-bad report-density
 
 views: $(VIEWS)
 
@@ -106,3 +106,17 @@ report-clocks-bad: $(FLOW_BUILD)/place.odb
 	@grep "FAIL  clk: .* registers have no clock buffer" $(FLOW_BUILD)/bad/clocks.log
 	@grep "FAIL  reg_clk: .* registers have no clock buffer" $(FLOW_BUILD)/bad/clocks.log
 	@echo "report_clocks failed on the placed database, as it must"
+
+# Layer densities of the final GDS by the kit's density deck, for the fill that the top level adds
+# The block carries no fill, so the deck's minimum densities are expected to fail. The report
+# lists every layer's density and the deck's markers by rule, and fails only if the deck does
+# not run or leaves a layer out.
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+report-density: $(FINAL_GDS)
+	@mkdir -p $(REPORTS_DIR)/density
+	klayout -b -r $(DENSITY_DECK) -rd input=$(FINAL_GDS) -rd topcell=$(DESIGN_NAME) \
+	    -rd report=$(REPORTS_DIR)/density/density.lyrdb -rd log=$(REPORTS_DIR)/density/density.log \
+	    -rd threads=$(THREADS) > $(REPORTS_DIR)/density/run.log 2>&1
+	python3 $(PROJECT_ROOT)/scripts/report_density.py $(REPORTS_DIR)/density/run.log \
+	    $(REPORTS_DIR)/density/density.lyrdb > $(REPORTS_DIR)/density.rpt
+	cat $(REPORTS_DIR)/density.rpt
