@@ -264,9 +264,30 @@ Its record (``build/flow/reports/eco_closure.rpt``)::
 
 The antenna round after the first route put three diodes on two of the edited fill-queue clock
 nets (``clknet_0_u_tile_cache.u_fill.g_queue[2].g_entry[3].entry_clk`` and ``[2]``, cumulative
-ratio up to 248 against 200). Why ``clknet_gated_2156``, whose pins and wire the round did not
-touch, came out of the antenna round with no wire has not been found; it is the one clock net
-of the 3,449 held whose wire differs from route-5.
+ratio up to 248 against 200). The gates behind the violations are the inputs of three gated
+clock buffers, and one diode went beside each: ``ANTENNA_143`` seven sites left of
+``clkbuf_gated_2156``, ``ANTENNA_144`` abutting ``clkbuf_gated_2136``, and ``ANTENNA_142``,
+which had no free site beside ``clkbuf_gated_2168``, 11.5 um away by the detailed placer.
+``clknet_gated_2156``, whose pins and wire the round did not touch, is the output net of the
+first of them and the one clock net of the 3,449 held whose wire differs from route-5.
+
+Run diag-1 repeated the round on route.odb (scripts of f54fc18, three threads) in a copy of
+``eco/eco_round.tcl`` that prints that net's wire after each step and stops after the antenna
+route. The copy is not committed. The wire is the same as route-5's
+through the edits, the repairs, the legalisation, the wire removal, the incremental global
+route and the first detailed route, in which the net was held. It is gone after
+``repair_antennas``::
+
+   probe first route: wire 1085 chars, dnt 1, 3 pins
+   [INFO GRT-0012] Found 2 antenna violations.
+   [INFO GRT-0015] Inserted 3 diodes.
+   probe antenna repaired: NO WIRE
+
+So the antenna repair, not the router, takes the wire out. Its incremental global-route update
+destroys the wire of every net that it has marked for update, before it compares their pins.
+Which of its steps marked the output net of ``clkbuf_gated_2156``, and not those of the other
+two buffers, was not traced. A net without a wire is not held, so the antenna round's route
+gave it a new one, and the round's second session routed it again as a freed clock net.
 
 The 115 MHz round on the closed database (eco115-2)
 ---------------------------------------------------

@@ -40,6 +40,7 @@ closure-2  e9e8dd4 ECO       +0.243 ns 0.000 ns  +0.030 ns 0        18  n/a     
 route-6    4614b77 det.route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`calibrated_pass`
 corr-3     f54fc18 gl. route -0.015 ns -0.029 ns -0.035 ns 0        0   n/a       :doc:`estimate_correlation`
 closure-3  506496a ECO       +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`calibrated_pass`
+diag-1     f54fc18 ECO       n/a       n/a       n/a       n/a      n/a n/a       :doc:`calibrated_pass`
 eco115-2   506496a ECO 115   +0.062 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`calibrated_pass`
 signoff-6  506496a sign-off  n/a       n/a       n/a       0        0   n/a       :doc:`calibrated_pass`
 signoff-8  8906114 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`calibrated_pass`
@@ -61,7 +62,8 @@ timing worse and was taken out of the flow.
 Runs place-5 to closure-3 are the third pass (:doc:`calibrated_pass`). Run route-6 is the
 flow again from synthesis in a new build folder, whose routed database is the file of route-5;
 its figures are the closure round's extraction before the round. Run closure-3 is the closure
-round of the rewritten hold on it, with its own extraction after the round. Run eco115-1 is the
+round of the rewritten hold on it, with its own extraction after the round. Run diag-1 repeated
+closure-3 up to its antenna route with probes of one clock net's wire, and wrote no database. Run eco115-1 is the
 first 115 MHz round, at 8.6957 ns, on the database of closure-1; its figures are the round's
 own extraction with 0.261 ns of uncertainty (0.2727 ns from a60b493 on, which takes 0.012 ns
 off). Run closure-2 is the closure round of the rewritten ECO stage on route-5; its setup and

@@ -87,8 +87,10 @@ Open (`signoff/pending` is empty; these are the project's own):
   0.172 ns, scan-data pins of three slots); it was about 0.3 ns at corr-2. The closure round
   repairs what is left on the extraction.
 * Whole-frame behaviour is tested by a long run outside the signed-off bench (`make test-long`).
-* Of the closure round, why one held gated clock net (`clknet_gated_2156`) lost its wire in
-  the antenna round is not known; the round routes such a net again and lists it.
+* In the closure round the antenna repair takes out the wire of one held gated clock net
+  (`clknet_gated_2156`, the output of a clock buffer whose input received a diode, run
+  diag-1). Which step of the repair marks that net was not traced. The round routes such a net
+  again in its second session and lists it.
 * Sign-off's DRC did not check density.
 
 ## Release
