@@ -267,6 +267,13 @@ top level:
   requirements' estimate of about 32,000 (:doc:`spec`, cell count).
 * Whole-frame behaviour is tested only by the long run, outside the
   signed-off bench.
-* The estimate before routing was up to 0.3 ns optimistic on the worst
-  paths at global route; the routed databases met timing after the closure
-  round and the 115 MHz round, so this affects a new layout, not these views.
+* The block has no metal or active fill. The kit's density deck on the
+  110 MHz GDS finds Activ at 31.4% and Metal1 to Metal5 at 26.6%, 15.7%,
+  19.9%, 15.4% and 11.3%, against minimums of 35%, and TopMetal1 at 24.97%
+  against 25% (run density-1, ``make report-density``). Fill must be added
+  at the top level, or in a later GDS of the block, before the chip can
+  pass the density rules.
+* The estimate at global route is 0.07 ns optimistic at the worst setup
+  slack and up to 0.17 ns on single endpoints (run corr-3). The routed
+  databases met timing after the closure round and the 115 MHz round, so
+  this affects a new layout, not these views.

@@ -91,7 +91,10 @@ Open (`signoff/pending` is empty; these are the project's own):
   (`clknet_gated_2156`, the output of a clock buffer whose input received a diode, run
   diag-1). Which step of the repair marks that net was not traced. The round routes such a net
   again in its second session and lists it.
-* Sign-off's DRC did not check density.
+* Sign-off's DRC did not check density. The kit's density deck on the final 110 MHz GDS
+  (`make report-density`, run density-1) finds every global minimum but that of GatPoly
+  missed, Metal2 to Metal5 at 11% to 20% against 35%, since the block has no fill
+  ([runs/density.rst](runs/density.rst)). No fill has been tried.
 
 ## Release
 
@@ -120,6 +123,7 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and one SDC a mode into `build/flow/views` (`REVISION=115`: `build/flow_115/views`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make report-density` | The kit's density deck on the final GDS, each layer's density and the markers by rule (13 minutes at 2 threads) |
 | `make own-checks` | Scan shift and four-state simulations, utilization and clock reports, each with its failing input |
 | `make signoff` | Both revisions from a clean checkout to GDS, the decoder-loop report, their views, both whole sign-off runs and the own checks (hours; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs) |
 | `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs; both passed) |
