@@ -6,8 +6,9 @@ Pahrump-warp is a flat hard block of 2,118.72 x 1,644.30 um (core 2,058.24 x
 Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
-to the top level. Both revisions are signed off (runs signoff-10 and
-signoff-11); what remains open is listed under "Open items" below.
+to the top level. Both revisions are signed off in release 1.0 (tag
+``v1.0``, sign-off runs signoff-12 and signoff-13 from a clean checkout);
+what remains open is listed under "Open items" below.
 
 Pins and budgets
 ----------------
@@ -260,7 +261,7 @@ Open items
 ----------
 
 ``signoff/pending`` is empty: every item that sign-off judges passes in the
-whole runs of both revisions (signoff-10, signoff-11). These remain for the
+whole runs of both revisions (signoff-12, signoff-13). These remain for the
 top level:
 
 * The block has 47,851 logic cells at its first synthesis against the

@@ -47,6 +47,9 @@ signoff-8  8906114 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,40
 signoff-9  8906114 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`calibrated_pass`
 signoff-10 a87d444 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`calibrated_pass`
 signoff-11 a87d444 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`calibrated_pass`
+release-1  f54fc18 release   +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`release_1`
+signoff-12 f54fc18 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`release_1`
+signoff-13 f54fc18 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`release_1`
 density-1  7447dde density   n/a       n/a       n/a       n/a      13  n/a       :doc:`density`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
@@ -65,7 +68,9 @@ flow again from synthesis in a new build folder, whose routed database is the fi
 its figures are the closure round's extraction before the round. Run closure-3 is the closure
 round of the rewritten hold on it, with its own extraction after the round. Run diag-1 repeated
 closure-3 up to its antenna route with probes of one clock net's wire, and wrote no database.
-Run density-1 is the kit's density deck on the final 110 MHz GDS; its 13 are the density rules
+Run release-1 is ``make signoff`` from a clean checkout of f54fc18, the release 1.0, with the
+whole sign-off runs signoff-12 (110 MHz) and signoff-13 (115 MHz); its figures are the 110 MHz
+ones. Run density-1 is the kit's density deck on the final 110 MHz GDS; its 13 are the density rules
 that the unfilled block breaks. Run eco115-1 is the
 first 115 MHz round, at 8.6957 ns, on the database of closure-1; its figures are the round's
 own extraction with 0.261 ns of uncertainty (0.2727 ns from a60b493 on, which takes 0.012 ns

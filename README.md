@@ -16,15 +16,15 @@ and the row buffer along the south edge. The 115 MHz revision differs from it in
 
 ## Targets and results
 
-**Both revisions are signed off.** The whole runs of `signoff run` on the final databases gave
-SIGNOFF PASS at commit a87d444: run signoff-10 for the 110 MHz revision
-(`signoff/pahrump_warp.toml`, database of closure-3) and run signoff-11 for the 115 MHz
-revision (`signoff/pahrump_warp_115.toml`, database of eco115-2). Figures are from those two
-runs unless the cell names another run. The databases were built in this build folder from
-synthesis with the committed flow (stages at 10 threads, the 115 MHz round at 8); release 1.0
-(one `make signoff` from a clean checkout) has not been run, see Release below.
+**Both revisions are signed off, and release 1.0 is made.** One `make signoff` from a clean
+checkout of commit f54fc18 (run release-1, tag `v1.0`) built both revisions from synthesis to
+GDS and gave SIGNOFF PASS in both whole runs: signoff-12 for the 110 MHz revision
+(`signoff/pahrump_warp.toml`) and signoff-13 for the 115 MHz revision
+(`signoff/pahrump_warp_115.toml`). Its databases are byte for byte those of closure-3 and eco115-2,
+which signoff-10 and signoff-11 passed at a87d444, so the figures below are from signoff-12
+and signoff-13 unless the cell names another run.
 
-| Target | Requirement | 110 MHz (signoff-10) | 115 MHz (signoff-11) |
+| Target | Requirement | 110 MHz (signoff-12) | 115 MHz (signoff-13) |
 |---|---|---|---|
 | Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.176 ns, TNS 0 | +0.062 ns, TNS 0 |
 | Hold | every mode and corner | +0.032 ns (fast corner) | +0.031 ns |
@@ -46,7 +46,8 @@ synthesis with the committed flow (stages at 10 threads, the 115 MHz round at 8)
 | Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 948 or 949 flops and 85 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
 | No unknown control output after reset | four-state simulation on `rtl/` | pass (`make -C tests/xprop check`) | the same RTL |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: the third pass,
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: the release in
+[runs/release_1.rst](runs/release_1.rst), the third pass,
 its closure round, its sign-off and the 115 MHz round in
 [runs/calibrated_pass.rst](runs/calibrated_pass.rst), the estimate correlation in
 [runs/estimate_correlation.rst](runs/estimate_correlation.rst), the first pass in
@@ -65,19 +66,21 @@ Closed:
   check all long codes (DR-8) and place the upload grant against frame start (R2-3), resets at
   their 200 ns minimum, start-state runs from all ones and random states.
 * The 110 MHz revision: calibrated wire model, the fixed outline, the rebuilt clock tree and
-  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-10).
+  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-10 and
+  signoff-12).
 * The post-route ECO stage (`eco/eco_round.tcl`): sizing first, new nets estimated, only
   touched nets rerouted, every unchanged clock net held (FIXED, with a copy of its shapes that
   the router sees), changed cells moved off held clock wires, the real wires checked in a
   session of its own, and a record that compares every wire and fails on a changed clock net
   (`make eco-check-bad`).
 * The 115 MHz revision by one ECO round: 12 instances, no clock net changed, signed off
-  (SIGNOFF PASS, signoff-11); DR-9 read on it. Its mutant check first failed its baseline
+  (SIGNOFF PASS, signoff-11 and signoff-13); DR-9 read on it. Its mutant check first failed its baseline
   (signoff-9) on a race between the bench's frame start and the block at the clock edge, which
   the bench now avoids by driving that pulse 1 ns after the edge (a87d444).
 * Hand-off views of both revisions (`make views`, `make views REVISION=115`) and the own
   checks (`make own-checks`: scan shift on both final netlists, four-state, start states,
   utilization, clock latency and skew, frozen layout), each seen failing on its bad input.
+* Release 1.0: `make signoff` from a clean checkout of f54fc18 (release-1), tag `v1.0`.
 
 Open (`signoff/pending` is empty; these are the project's own):
 
@@ -98,11 +101,19 @@ Open (`signoff/pending` is empty; these are the project's own):
 
 ## Release
 
-Release 1.0 has not been made. Both revisions pass sign-off at commit a87d444 (signoff-10,
-signoff-11), but on databases built step by step in one build folder, not by one
-`make signoff` from a clean checkout, which the release asks for and which takes about three
-hours (flow, closure round, final stage, 115 MHz round, views, two whole sign-off runs and the
-own checks). No `v1.0` tag exists yet.
+Release 1.0 is commit f54fc18, tagged `v1.0`. Run release-1 (`make signoff` on a fresh clone of
+it with an empty build folder, 158 minutes) built both revisions, the decoder-loop report and
+the views of both, and ran the whole sign-off of each and the own checks:
+
+| Revision | Configuration | Sign-off run | Verdict |
+|---|---|---|---|
+| 110 MHz | `signoff/pahrump_warp.toml` | signoff-12 | SIGNOFF PASS (30 passed) |
+| 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-13 | SIGNOFF PASS (31 passed) |
+
+Every own check passed and failed on its bad input. The record is
+[runs/release_1.rst](runs/release_1.rst). Commits after the tag add records, documents and the density report (`make report-density`,
+which `make signoff` does not run).
+What is not signed off, and stays open, is listed under Status.
 
 ## Using the repository
 
