@@ -111,9 +111,9 @@ the views of both, and ran the whole sign-off of each and the own checks:
 | 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-13 | SIGNOFF PASS (31 passed) |
 
 Every own check passed and failed on its bad input. The record is
-[runs/release_1.rst](runs/release_1.rst). Commits after the tag add records, documents and the density report (`make report-density`,
-which `make signoff` does not run).
-What is not signed off, and stays open, is listed under Status.
+[runs/release_1.rst](runs/release_1.rst). Commits after the tag add records, documents and
+the density report (`make report-density`, which `make signoff` does not run). The open items
+under Status are the project's own; none of them is an item that sign-off judges.
 
 ## Using the repository
 
