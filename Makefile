@@ -34,6 +34,7 @@ coverage:
 
 include flow/flow.mk
 include scripts/frozen.mk
+include scripts/em.mk
 
 # Constraints on the placed database
 early: $(FLOW_BUILD)/place.odb
@@ -50,7 +51,9 @@ own-checks:
 	$(MAKE) -C tests/start check check-bad
 	$(MAKE) check-frozen check-frozen-bad
 	$(MAKE) report-utilization report-utilization-bad report-clocks report-clocks-bad
-	$(MAKE) report-clocks FINAL_ODB=$(ECO_BUILD)/6_final.odb REPORTS_DIR=$(ECO_BUILD)/reports
+	$(MAKE) report-clocks REVISION=115
+	$(MAKE) check-em check-em-bad
+	$(MAKE) check-em REVISION=115
 
 # Both revisions from this checkout to GDS, their views, the whole sign-off of each and the own
 # checks (hours, outside CI). Every part runs, and the target fails if any part failed.

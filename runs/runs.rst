@@ -51,6 +51,7 @@ release-1  f54fc18 release   +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,40
 signoff-12 f54fc18 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`release_1`
 signoff-13 f54fc18 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`release_1`
 density-1  7447dde density   n/a       n/a       n/a       n/a      13  n/a       :doc:`density`
+em-1       b7adf02 EM        n/a       n/a       n/a       n/a      n/a n/a       :doc:`electromigration`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
