@@ -1,4 +1,5 @@
-# Snapshots of a routed database and of a bad copy, for the failing run of eco_record.py
+# Snapshots of a routed database and of a bad copy for the failing run of eco_record.py, and
+# bad antenna reports for the round's reader of them
 
 source $::env(FLOW_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/eco_wires.tcl
@@ -28,3 +29,22 @@ foreach net [$block getNets] {
     }
 }
 write_snapshot $work/bad.snapshot
+
+# Antenna reports that the round must refuse: a net that the database lacks, and fewer nets than
+# the checker counted.
+source [file dirname [file normalize [info script]]]/eco_route.tcl
+set report $work/antennas_bad.rpt
+set channel [open $report w]
+puts $channel "Net: eco_bad_no_such_net"
+close $channel
+if {![catch {antenna_nets $report 1} message]} {
+    error "eco_bad: antenna_nets took a net that the database lacks"
+}
+puts "eco_bad: $message"
+set channel [open $report w]
+puts $channel "Net: [$net getName]"
+close $channel
+if {![catch {antenna_nets $report 2} message]} {
+    error "eco_bad: antenna_nets took a report short of the checker's count"
+}
+puts "eco_bad: $message"

@@ -55,19 +55,10 @@ switch -- $::env(ECO_STEP) {
         foreach name [violation_nets $work/check_drc.rpt] {
             dict set named $name 1
         }
-        # A clock net that the routing session lost is routed again from its guides.
         set freed {}
-        foreach net [nets_of [names_of $work/lost_clock_nets.txt]] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend freed $net
-        }
         set keep {}
         foreach net [nets_of [names_of $work/held.txt]] {
-            if {[lsearch -exact $freed $net] >= 0} {
-                continue
-            } elseif {[dict exists $named [$net getName]]} {
+            if {[dict exists $named [$net getName]]} {
                 lappend freed $net
             } else {
                 lappend keep $net

@@ -130,7 +130,7 @@ foreach net [$block getNets] {
         }
     }
 }
-# Clock wires at the start, to find one that the routing session lost (below)
+# Clock wires at the start, to find one that the routing session changed (below)
 set start_clock_wires [dict create]
 set decoder [odb::dbWireDecoder]
 foreach name $clock_nets {
@@ -329,7 +329,7 @@ if {[llength $reroute]} {
 # As in the routing stage, with the fill out for each round. Every other cell is locked, so that
 # only the diodes are placed.
 set rounds 0
-while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
+while {[set violations [check_antennas -report_file $work/antennas.rpt]] && $rounds < 3} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -339,7 +339,28 @@ while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
         }
     }
     file copy -force $work/antennas.rpt $work/antennas_$rounds.rpt
+
+    # Held clock nets out of the repair's reach
+    # The repair's global-route update takes out the wire of every net it has marked. Besides
+    # the nets that get diodes, it marks the nets of every cell in an abutting run with a new
+    # diode, since the router works out their pin access again and writes it back
+    # (clknet_gated_2156 of the closure round, two cells from ANTENNA_143). It passes over
+    # special nets, so the held clock nets without a violation are special while it runs. They
+    # had no violation in the check above, and the check after the repair covers them again.
+    set violating [antenna_nets $work/antennas.rpt $violations]
+    set shielded {}
+    foreach net $clock_nets {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $violating [$net getName]]} {
+            $net setSpecial
+            lappend shielded $net
+        }
+    }
     repair_antennas -ratio_margin 30
+    foreach net $shielded {
+        $net clearSpecial
+    }
+    puts "eco: [llength $shielded] held clock nets special during the antenna repair"
+
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -352,11 +373,8 @@ while {[check_antennas -report_file $work/antennas.rpt] && $rounds < 3} {
 set antennas [check_antennas -report_file $work/antennas.rpt]
 global_connect
 
-# A held clock net can lose its wire in the routing session: on the closure round of route-5 one
-# gated clock net (clknet_gated_2156) had no wire after the antenna round, and was not held in
-# its route. A net routed FIXED once cannot be routed again in the same session, so such a net
-# goes to the second route (closure round only) with its wire taken out; elsewhere the record
-# fails on it.
+# Held clock wires against the start. A held clock net with another wire is left to the record,
+# which fails on it.
 set lost_clock_nets {}
 foreach net $clock_nets {
     set wire [$net getWire]
@@ -391,13 +409,10 @@ proc session {step} {
     exec openroad -no_init -exit -threads $::env(THREADS) $::eco_dir/eco_free.tcl > $::work/$step.log 2>@1
     return [read_file $::work/$step.result]
 }
-set channel [open $work/lost_clock_nets.txt w]
-puts $channel [join $lost_clock_nets "\n"]
-close $channel
 lassign [session check] - drc
 puts "eco: $drc routing violations in the real wires"
 set free [expr {[info exists ::env(ECO_FREE_CLOCKS)] && $::env(ECO_FREE_CLOCKS) == 1}]
-set second_session [expr {($drc > 0 || [llength $lost_clock_nets]) && $free}]
+set second_session [expr {$drc > 0 && $free}]
 if {$second_session} {
     file copy -force $work/check_drc.rpt $work/check_drc_held.rpt
     lassign [session free] - freed_antennas - freed_count

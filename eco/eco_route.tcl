@@ -59,6 +59,24 @@ proc violation_nets {report} {
     return [lsort -unique $names]
 }
 
+# Nets of an antenna checker's report (lines "Net: NAME"), as a dict of names. The count must
+# be the checker's own count of violating nets.
+proc antenna_nets {report count} {
+    set names [dict create]
+    foreach line [split [read_file $report] "\n"] {
+        if {[regexp {^Net:\s+(\S+)\s*$} $line - name]} {
+            if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+                error "eco: net $name of $report not found"
+            }
+            dict set names $name 1
+        }
+    }
+    if {[dict size $names] != $count} {
+        error "eco: $report names [dict size $names] nets, the check counted $count"
+    }
+    return $names
+}
+
 # Routing violations in the real wires, once the held nets are ordinary again: the router's own
 # checker over the area of the given nets' pins, 20 um round.
 proc check_routed {nets report} {

@@ -52,6 +52,8 @@ signoff-12 f54fc18 sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,40
 signoff-13 f54fc18 sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`release_1`
 density-1  7447dde density   n/a       n/a       n/a       n/a      13  n/a       :doc:`density`
 em-1       b7adf02 EM        n/a       n/a       n/a       n/a      n/a n/a       :doc:`electromigration`
+eco-fix-2  b7adf02 closure   +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`eco_stage_faults`
+eco-fix-4  b7adf02 ECO 115   +0.061 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`eco_stage_faults`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
