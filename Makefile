@@ -35,6 +35,7 @@ coverage:
 include flow/flow.mk
 include scripts/frozen.mk
 include scripts/em.mk
+include scripts/fill_timing.mk
 
 # Constraints on the placed database
 early: $(FLOW_BUILD)/place.odb
@@ -54,13 +55,15 @@ own-checks:
 	$(MAKE) report-clocks REVISION=115
 	$(MAKE) check-em check-em-bad
 	$(MAKE) check-em REVISION=115
+	$(MAKE) report-density-bad THREADS=4
+	$(MAKE) report-fill-timing-bad
 
-# Both revisions from this checkout to GDS, their views, the whole sign-off of each and the own
-# checks (hours, outside CI). Every part runs, and the target fails if any part failed.
-# The thread counts are pinned, since a stage repeats its layout exactly only at the same
-# count: the flow and the closure round at 10, the 115 MHz round at 8, as the recorded
-# databases were built. The 110 MHz sign-off runs beside the 115 MHz round, the decoder-loop
-# report and the views; each sign-off run writes its output to build/signoff/NAME.log.
+# Both revisions from this checkout to their filled GDS, their views, the whole sign-off of each,
+# the density and fill-timing reports of each and the own checks (hours, outside CI). Every part
+# runs, and the target fails if any part failed. The thread counts are pinned, since a stage
+# repeats its layout exactly only at the same count: the flow and the closure round at 10, the
+# 115 MHz round at 8. The 110 MHz sign-off runs beside the 115 MHz round and the reports; each
+# sign-off run writes its output to build/signoff/NAME.log.
 FLOW_THREADS ?= 10
 ECO_THREADS ?= 8
 SIGNOFF_JOBS ?= 7
@@ -70,13 +73,21 @@ signoff:
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/pahrump_warp -j $(SIGNOFF_JOBS) \
 	    > build/signoff/pahrump_warp.log 2>&1 & pid110=$$!; \
+	$(MAKE) report-density THREADS=2 > build/signoff/density_110.log 2>&1 & density110=$$!; \
 	$(MAKE) eco-115 THREADS=$(ECO_THREADS) || status=1; \
+	wait $$density110 || status=1; \
+	tail -n 1 build/signoff/density_110.log; \
 	if [ $$status = 0 ]; then \
 	    signoff run signoff/pahrump_warp_115.toml --out build/signoff/pahrump_warp_115 \
 	        -j $(SIGNOFF_JOBS) > build/signoff/pahrump_warp_115.log 2>&1 & pid115=$$!; \
+	    $(MAKE) report-density REVISION=115 THREADS=2 > build/signoff/density_115.log 2>&1 & density115=$$!; \
 	    $(MAKE) report-paths THREADS=1 || status=1; \
 	    $(MAKE) views THREADS=1 || status=1; \
 	    $(MAKE) views REVISION=115 THREADS=1 || status=1; \
+	    $(MAKE) report-fill-timing || status=1; \
+	    $(MAKE) report-fill-timing REVISION=115 || status=1; \
+	    wait $$density115 || status=1; \
+	    tail -n 1 build/signoff/density_115.log; \
 	    wait $$pid115 || status=1; \
 	    tail -n 1 build/signoff/pahrump_warp_115.log; \
 	fi; \

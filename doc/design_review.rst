@@ -167,3 +167,53 @@ open until every test or run that covers it has passed.
        before the reset is lost with it and repeated.
      - bench ``reset_core``
      - closed: passes since the bridge fix
+   * - R11-1
+     - Fill made by the 110 MHz final stage would go into its database,
+       which the 115 MHz round starts from, so the round's moved cells and
+       rerouted nets would land on stale fill, and that revision has no
+       final stage of its own.
+     - high
+     - Fill goes into the GDS alone, in the GDS step that both revisions
+       share (``flow/fill.py``). Every database stays unfilled.
+     - both whole sign-off runs on the filled GDS (routing, DRC, LVS),
+       ``[frozen]`` and ``make check-frozen`` on the unfilled databases
+     - open: sign-off's DRC and LVS on a trial filled 110 MHz GDS (drc-fill-1) passed LVS and broke the filler width and space rules (MnFil.a1, MnFil.b) on some pieces, which the fill now drops; open until the release run on the filled GDS of both revisions (release-2) has passed
+   * - R11-2
+     - Grounded fill in the extraction bounds setup but not hold or skew.
+       Fill beside a capture branch of the tree makes hold worse (0.031 ns
+       of margin at 115 MHz), and the port-register window would not be
+       read again.
+     - high
+     - Fill keeps 2.0 um from every clock wire and 1.0 um on the layers
+       next to it (0.5 um from data wires). The bound's extraction reports
+       the largest change on any clock net, and hold at both corners.
+     - the timing run with fill of each revision (``make report-fill-timing``)
+     - open: trial fill passed with setup +0.021 ns and hold +0.025 ns at 115 MHz, the largest clock-net rise 9.0% (fill-timing-3); open until the release run on the filled GDS of both revisions (release-2) has passed
+   * - R11-3
+     - Electromigration misses would be fixed with wider straps or a
+       stronger tree, which the freeze after the netlist forbids and
+       ``make check-frozen`` would fail.
+     - high
+     - Grid and tree are not changed. A miss is listed with its figure,
+       place, cause and the fix for a later base.
+     - ``make check-em`` of both revisions (em-1)
+     - closed: no segment over its limit, grid worst 24.6%, clock nets
+       worst 30.7% (em-1)
+   * - R11-4
+     - ``make report-density REVISION=115`` wrote over the 110 MHz report,
+       and the report failed only when the deck did not run, so a density
+       miss left ``make signoff`` green.
+     - medium
+     - Each revision has its own reports folder, and the report fails on
+       any marker of a layer that the block owns.
+     - the density report of each revision in the release run, and its run
+       on the GDS without fill, which must fail (``make report-density-bad``)
+     - open: trial fill of both revisions passed the deck (density-2, density-3); open until the release run on the filled GDS of both revisions (release-2) has passed
+   * - R11-5
+     - The kit's fill scripts fill only inside a seal ring, and their
+       TopMetal switch turns TopMetal1 and TopMetal2 off together, while
+       TopMetal1 needs fill and TopMetal2 is the top level's.
+     - medium
+     - The block's own fill from the kit's filler rules, citing them.
+     - the density report
+     - open: every layer of the block within the kit's limits on trial fill of both revisions (density-2, density-3); open until the release run on the filled GDS of both revisions (release-2) has passed

@@ -172,6 +172,26 @@ clears a flag by writing 1 to it. A new mesh repeats steps 4 to 6, with
 of the running frame, and frame starts during the upload are skipped, so an
 upload costs at least one frame.
 
+Fill
+----
+
+The GDS of each revision carries the block's own fill on Activ, Metal1 to
+Metal5 and TopMetal1, as plain boxes on the kit's filler datatype 22 in the
+top cell. It is made in the GDS step (``flow/fill.py``) from the kit's filler
+rules, and it brings every layer that the block owns within the kit's density
+limits over the die and in every 800 um window (:doc:`../runs/fill`). The
+databases, the LEF, the netlist and the SPEF views have no fill.
+
+The top level fills TopMetal2 over the block, which the block leaves empty
+(TM2.c asks for 25% over the chip). It must not add fill of its own inside
+the block's outline on the layers that the block has filled. Those layers
+carry the kit's nofill mark over the whole outline (datatype 23: Activ:nofill,
+Metal1:nofill to Metal5:nofill and TopMetal1:nofill), which the kit's fill
+scripts leave out. GatPoly has no mark, because GFil.i allows GatPoly:nofill
+of at most 400 x 400 um, so the top level's fill must keep GatPoly out of the
+block's outline by its own exclusion. The block has no GatPoly fill, and its
+GatPoly density is 20.6% against the 15% minimum.
+
 Hand-off views
 --------------
 
@@ -199,6 +219,13 @@ File                            Contents
 ``pahrump_warp_fast.lib``       timing model, fast corner
 ``pahrump_warp_CORNER.spef``    extracted parasitics, one file for each corner
 =============================== ===============================================
+
+The SPEF of each corner is extracted from the unfilled database, so it does
+not include the fill. The fill adds capacitance to the block's wires, and the
+timing run with the fill as grounded metal bounds what that costs inside the
+block (:doc:`../runs/fill_timing`). A top level that times the block with
+these SPEF files should keep that bound as margin on the paths through the
+block's ports, or extract the block from its filled GDS with its own rules.
 
 ======= ======================== ===================== ====================
 Corner  Standard cells           SRAMs                 Wire capacitance
@@ -268,12 +295,6 @@ top level:
   requirements' estimate of about 32,000 (:doc:`spec`, cell count).
 * Whole-frame behaviour is tested only by the long run, outside the
   signed-off bench.
-* The block has no metal or active fill. The kit's density deck on the
-  110 MHz GDS finds Activ at 31.4% and Metal1 to Metal5 at 26.6%, 15.7%,
-  19.9%, 15.4% and 11.3%, against minimums of 35%, and TopMetal1 at 24.97%
-  against 25% (run density-1, ``make report-density``). Fill must be added
-  at the top level, or in a later GDS of the block, before the chip can
-  pass the density rules.
 * The estimate at global route is 0.07 ns optimistic at the worst setup
   slack and up to 0.17 ns on single endpoints (run corr-3). The routed
   databases met timing after the closure round and the 115 MHz round, so

@@ -631,3 +631,45 @@ Code store
 
 The reference model gives the bits each keystone needs (``model/``,
 ``make -C model bits``). :doc:`mesh_bits` holds the generated table.
+
+Metal and active fill
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's density rules need 35% of Activ and of Metal1 to Metal5 over the
+die and 25% of each metal in every 800 um window, and the routed block has 11
+to 27% (run density-1). We add fill in the GDS step alone
+(``flow/fill.py``), so the databases stay as they were signed off. The pieces
+follow the kit's filler rules in the SG13G2 layout rules, sections 5.6, 5.18
+and 5.23:
+
+========= ================ ========== ======================================
+Layer     Piece            Gap        Keep-out
+========= ================ ========== ======================================
+Metal1-3  1 to 5 um        0.45 um    0.5 um from any wire (MFil.c 0.42 um)
+Metal4    1 to 5 um        0.8 um     the same
+Metal5    1 to 4 um        1.6 um     the same
+TopMetal1 5 to 10 um       3.05 um    3.05 um (TM1Fil.c 3 um)
+Activ     1 to 5 um        1.0 um     AFil.c, .c1, .d, .e, outside every cell
+========= ================ ========== ======================================
+
+Metal1 to Metal4 stay 1 um off the SRAMs, which draw their own metal up to
+Metal4. Metal5 and TopMetal1 may cross them. Activ is a device layer and may
+not lie over a cell, so it goes only into the core margin and the SRAM halos.
+GatPoly is at 20.6% against its 15% minimum and gets no fill. TopMetal2 is the
+top level's. Metal4 and Metal5 are the emptiest layers, so their pieces are
+smaller and further apart, to stay well under the 60% maximum.
+
+A fill piece beside a wire adds capacitance to it. With the dielectric's 0.0345
+fF/um (silicon dioxide) and 0.45 um of metal, the plate bound is 0.0155 fF/um
+divided by the gap in um, per side. At the data keep-out of 0.5 um that is
+0.031 fF/um a side, up to 40% of a routed wire's 0.157 fF/um, which the
+data paths can take where they have slack. The clock tree cannot, because
+uneven fill turns into skew and the hold margin at 115 MHz is 0.031 ns. So
+every clock wire keeps fill 2.0 um away on its own layer (0.0078 fF/um a side,
+at most 10% with both sides filled) and 1.0 um away on the layers above and
+below, where a piece straight over the wire would add about as much again.
+The same wider distance is kept from every data net on the worst path of an
+endpoint with less than 0.5 ns of setup slack at 8.6957 ns (``flow/fill_nets.tcl``,
+about 1,500 nets), so that the paths near the limit gain little. A limit of
+1.0 ns (4,300 nets) leaves Metal2 at 34.6%, under its minimum. The timing
+run with the fill as grounded metal measures what is left (:doc:`../runs/fill_timing`).

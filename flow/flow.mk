@@ -67,6 +67,10 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call stamp,$@,,$< $(FLOW_DIR)/route.tcl)
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stamp,$@,,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl)
+# The GDS step of either revision follows the fill's own scripts and settings.
+$(STAMPS)/gds: FORCE
+	$(call stamp,$@,$(FILL_PERIOD) $(FILL_SLACK),$(FLOW_DIR)/fill.py $(FLOW_DIR)/fill_guard.py \
+	    $(FLOW_DIR)/fill_nets.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/rc.tcl $(FLOW_DIR)/extract.tcl $(FLOW_SDC))
 
 # Synthesis
 $(FLOW_BUILD)/synth.odb: $(STAMPS)/synth
@@ -103,17 +107,33 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(STAMPS)/route
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route_eco.odb $(STAMPS)/final
 	$(OPENROAD) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/final.tcl
 
-# GDS from the final DEF, with the cells' and SRAMs' layouts merged in by KLayout.
+# GDS from the final DEF, with the cells' and SRAMs' layouts merged in by KLayout, then filled.
 # The layer file names its LEFs relative to the DEF's folder, so it is made beside the DEF.
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+# Fill goes into the GDS alone, so every database, the 115 MHz round's start included, stays
+# unfilled.
+# Data nets on paths with less than FILL_SLACK ns at the 115 MHz period keep the clock nets' wider
+# distance from fill, in both revisions.
+FILL_PERIOD ?= 8.6957
+FILL_SLACK ?= 0.5
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(STAMPS)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) \
 	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/6_final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file="" \
-	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	    -rd out_file=$(FLOW_BUILD)/6_final_unfilled.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail $(FLOW_BUILD)/gds.log; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/fill $(FLOW_BUILD)/reports
+	NETS_ODB=$< NETS_DIR=$(FLOW_BUILD)/fill NETS_OUT=$(FLOW_BUILD)/fill/nets.txt FILL_PERIOD=$(FILL_PERIOD) \
+	    FILL_SLACK=$(FILL_SLACK) $(OPENROAD) -log $(FLOW_BUILD)/fill/nets.log $(FLOW_DIR)/fill_nets.tcl > /dev/null
+	GUARD_ODB=$< GUARD_OUT=$(FLOW_BUILD)/fill/guard.txt GUARD_NETS=$(FLOW_BUILD)/fill/nets.txt \
+	    openroad -python -exit $(FLOW_DIR)/fill_guard.py > $(FLOW_BUILD)/fill/fill.log 2>&1 || { tail $(FLOW_BUILD)/fill/fill.log; exit 1; }
+	klayout -b -r $(FLOW_DIR)/fill.py -rd in_gds=$(FLOW_BUILD)/6_final_unfilled.gds -rd out_gds=$@.tmp \
+	    -rd guard=$(FLOW_BUILD)/fill/guard.txt -rd report=$(FLOW_BUILD)/reports/fill.rpt \
+	    >> $(FLOW_BUILD)/fill/fill.log 2>&1 || { tail $(FLOW_BUILD)/fill/fill.log; exit 1; }
+	rm -f $(FLOW_BUILD)/fill/slow.spef $(FLOW_BUILD)/fill/fast.spef
+	mv $@.tmp $@
 	klayout -b -r $(FLOW_DIR)/layout_image.py -rd layout_def=$(FLOW_BUILD)/6_final.def \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(FLOW_BUILD)/routed.png

@@ -20,7 +20,7 @@ endif
 FINAL_ODB ?= $(VIEWS_BUILD)/6_final.odb
 FINAL_GDS ?= $(VIEWS_BUILD)/6_final.gds
 VIEWS_DIR ?= $(VIEWS_BUILD)/views
-REPORTS_DIR = $(FLOW_BUILD)/reports
+REPORTS_DIR = $(VIEWS_BUILD)/reports
 
 # Parasitics of the corner views: extract, or placement for a database that is not routed yet
 export VIEWS_PARASITICS ?= extract
@@ -42,7 +42,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
-.PHONY: views report-utilization report-utilization-bad report-clocks report-clocks-bad report-density
+.PHONY: views report-utilization report-utilization-bad report-clocks report-clocks-bad report-density report-density-bad
 
 views: $(VIEWS)
 
@@ -107,16 +107,25 @@ report-clocks-bad: $(FLOW_BUILD)/place.odb
 	@grep "FAIL  reg_clk: .* registers have no clock buffer" $(FLOW_BUILD)/bad/clocks.log
 	@echo "report_clocks failed on the placed database, as it must"
 
-# Layer densities of the final GDS by the kit's density deck, for the fill that the top level adds
-# The block carries no fill, so the deck's minimum densities are expected to fail. The report
-# lists every layer's density and the deck's markers by rule, and fails only if the deck does
-# not run or leaves a layer out.
+# Layer densities of the final GDS by the kit's density deck
+# The report fails on any marker of a layer that the block owns. The same deck on the GDS before
+# fill must fail.
 DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
-report-density: $(FINAL_GDS)
-	@mkdir -p $(REPORTS_DIR)/density
-	klayout -b -r $(DENSITY_DECK) -rd input=$(FINAL_GDS) -rd topcell=$(DESIGN_NAME) \
-	    -rd report=$(REPORTS_DIR)/density/density.lyrdb -rd log=$(REPORTS_DIR)/density/density.log \
-	    -rd threads=$(THREADS) > $(REPORTS_DIR)/density/run.log 2>&1
-	python3 $(PROJECT_ROOT)/scripts/report_density.py $(REPORTS_DIR)/density/run.log \
-	    $(REPORTS_DIR)/density/density.lyrdb > $(REPORTS_DIR)/density.rpt
-	cat $(REPORTS_DIR)/density.rpt
+DENSITY_GDS ?= $(FINAL_GDS)
+DENSITY_DIR ?= $(REPORTS_DIR)/density
+report-density: $(DENSITY_GDS)
+	@mkdir -p $(DENSITY_DIR)
+	klayout -b -r $(DENSITY_DECK) -rd input=$(DENSITY_GDS) -rd topcell=$(DESIGN_NAME) \
+	    -rd report=$(DENSITY_DIR)/density.lyrdb -rd log=$(DENSITY_DIR)/density.log \
+	    -rd threads=$(THREADS) > $(DENSITY_DIR)/run.log 2>&1
+	python3 $(PROJECT_ROOT)/scripts/report_density.py $(DENSITY_DIR)/run.log \
+	    $(DENSITY_DIR)/density.lyrdb > $(DENSITY_DIR).rpt || { cat $(DENSITY_DIR).rpt; exit 1; }
+	cat $(DENSITY_DIR).rpt
+
+report-density-bad: $(FINAL_GDS)
+	@if $(MAKE) -f $(FLOW_DIR)/flow.mk report-density REVISION=$(REVISION) \
+	    DENSITY_GDS=$(VIEWS_BUILD)/6_final_unfilled.gds DENSITY_DIR=$(REPORTS_DIR)/density_unfilled \
+	    > $(REPORTS_DIR)/density_unfilled.log 2>&1; then \
+	    echo "report_density passed the GDS without fill"; exit 1; fi
+	@grep "DENSITY FAIL .* markers on the block's layers" $(REPORTS_DIR)/density_unfilled.rpt
+	@echo "report_density failed on the GDS without fill, as it must"

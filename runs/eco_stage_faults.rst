@@ -236,3 +236,9 @@ What was not run
 * The stamp tests of eco-fix-5 used a stand-in for OpenROAD. The real closure rule was seen
   twice, in eco-fix-2, where the missing stamp started the round, and in a
   ``make eco-closure`` right after it, which ran nothing.
+
+One further try (grt-det-1) ran the global-route stage twice from the same ``cts.odb`` at 5
+threads each, with ``repair_antennas`` on one thread (``set_thread_count 1`` around it). The two
+``grt.odb`` files still differed (87,689,502 and 87,689,478 bytes), so the single-thread repair
+does not make the database repeat, and ``flow/grt.tcl`` was left as it was. The difference is
+open; it does not reach ``route.odb``.

@@ -54,6 +54,12 @@ density-1  7447dde density   n/a       n/a       n/a       n/a      13  n/a     
 em-1       b7adf02 EM        n/a       n/a       n/a       n/a      n/a n/a       :doc:`electromigration`
 eco-fix-2  b7adf02 closure   +0.175 ns 0.000 ns  +0.032 ns 0        0   n/a       :doc:`eco_stage_faults`
 eco-fix-4  b7adf02 ECO 115   +0.061 ns 0.000 ns  +0.031 ns 0        0   n/a       :doc:`eco_stage_faults`
+fill-4     2f5db2a fill      n/a       n/a       n/a       n/a      n/a n/a       :doc:`fill`
+density-2  2f5db2a density   n/a       n/a       n/a       n/a      1   n/a       :doc:`fill`
+density-3  2f5db2a density   n/a       n/a       n/a       n/a      1   n/a       :doc:`fill`
+drc-fill-1 2f5db2a DRC, LVS  n/a       n/a       n/a       n/a      n/a n/a       :doc:`fill`
+ft-2       b7adf02 fill time +0.119 ns 0.000 ns  +0.024 ns n/a      n/a n/a       :doc:`fill_timing`
+ft-3       b7adf02 fill time +0.021 ns 0.000 ns  +0.025 ns n/a      n/a n/a       :doc:`fill_timing`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,

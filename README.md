@@ -90,14 +90,27 @@ Open (`signoff/pending` is empty; these are the project's own):
   0.172 ns, scan-data pins of three slots); it was about 0.3 ns at corr-2. The closure round
   repairs what is left on the extraction.
 * Whole-frame behaviour is tested by a long run outside the signed-off bench (`make test-long`).
-* In the closure round the antenna repair takes out the wire of one held gated clock net
-  (`clknet_gated_2156`, the output of a clock buffer whose input received a diode, run
-  diag-1). Which step of the repair marks that net was not traced. The round routes such a net
-  again in its second session and lists it.
-* Sign-off's DRC did not check density. The kit's density deck on the final 110 MHz GDS
-  (`make report-density`, run density-1) finds every global minimum but that of GatPoly
-  missed, Metal2 to Metal5 at 11% to 20% against 35%, since the block has no fill
-  ([runs/density.rst](runs/density.rst)). No fill has been tried.
+* Release 1.1 (both revisions with fill) is not made yet. Its parts are committed, each run
+  on the databases of release 1.0 and trial fills of their GDS:
+  * Fill and density: `flow/fill.py` fills Activ, Metal1 to Metal5 and TopMetal1 in the GDS
+    step of both revisions, the databases stay unfilled, and the kit's density deck passes on
+    every layer that the block owns, globally and in every window, on both revisions (density-2,
+    density-3, [runs/fill.rst](runs/fill.rst)). Sign-off's density option stays off in both
+    configurations, since it is written for a filled chip and would hold the block to the
+    TopMetal2 minimum, which is the top level's. Sign-off's DRC and LVS on the filled GDS have
+    passed LVS and broken the filler width and space rules on a trial (drc-fill-1); the fill
+    now drops such pieces, and DRC on the committed fill has not run yet.
+  * Timing with the fill as grounded metal: 115 MHz setup +0.021 ns and hold +0.025 ns, 110 MHz
+    +0.119 ns and +0.024 ns (ft-2, ft-3, [runs/fill_timing.rst](runs/fill_timing.rst)).
+  * Electromigration: no supply segment or via over its limit (worst 24.6%, a Metal1 rail) and
+    no clock net (worst 30.7%) (em-1, [runs/electromigration.rst](runs/electromigration.rst)).
+  * The closure round now holds every clock net through the antenna repair (eco-fix-2), and the
+    ECO rounds follow content stamps ([runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
+    Its databases differ from release 1.0's in 23 wires and have not been signed off.
+* `grt.odb` differs in its bytes from one build to the next, through the order in which the
+  antenna repair's pin access makes the diodes' access points. Running the repair on one thread
+  did not make two builds equal (two runs at 5 threads still differed), so `flow/grt.tcl` is
+  unchanged; `route.odb` is the same in both builds.
 
 ## Release
 
@@ -134,7 +147,9 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and one SDC a mode into `build/flow/views` (`REVISION=115`: `build/flow_115/views`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make report-density` | The kit's density deck on the final GDS, each layer's density and the markers by rule (13 minutes at 2 threads) |
+| `make report-density` | The kit's density deck on the final filled GDS, each layer's density and the markers by rule, failing on any marker of a layer the block owns (`REVISION=115` for that revision; about 7 minutes at 3 threads) |
+| `make report-fill-timing` | Setup and hold of a revision with its fill as grounded metal, beside the same extraction without fill (about 5 minutes at 4 threads) |
+| `make check-em` | Electromigration of the supply grid from sign-off's IR currents, and of the clock nets at 115 MHz |
 | `make own-checks` | Scan shift and four-state simulations, utilization and clock reports, each with its failing input |
 | `make signoff` | Both revisions from a clean checkout to GDS, the decoder-loop report, their views, both whole sign-off runs and the own checks (hours; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs) |
 | `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438; all passed) |
