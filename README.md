@@ -152,7 +152,7 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make check-em` | Electromigration of the supply grid from sign-off's IR currents, and of the clock nets at 115 MHz |
 | `make own-checks` | Scan shift and four-state simulations, utilization and clock reports, each with its failing input |
 | `make signoff` | Both revisions from a clean checkout to GDS, the decoder-loop report, their views, both whole sign-off runs and the own checks (hours; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs) |
-| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438; all passed) |
+| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run; all passed) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
