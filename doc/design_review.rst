@@ -177,7 +177,7 @@ open until every test or run that covers it has passed.
        share (``flow/fill.py``). Every database stays unfilled.
      - both whole sign-off runs on the filled GDS (routing, DRC, LVS),
        ``[frozen]`` and ``make check-frozen`` on the unfilled databases
-     - open: sign-off's DRC and LVS on a trial filled 110 MHz GDS (drc-fill-1) passed LVS and broke the filler width and space rules (MnFil.a1, MnFil.b) on some pieces, which the fill now drops; open until the release run on the filled GDS of both revisions (release-2) has passed
+     - open: sign-off's DRC and LVS on a trial filled 110 MHz GDS (drc-fill-1) passed LVS and broke the filler width and space rules (MnFil.a1, MnFil.b) on some pieces, which the fill now drops, and sign-off's DRC on the committed fill passed (drc-fill-2); open until the release run on the filled GDS of both revisions (release-2) has passed
    * - R11-2
      - Grounded fill in the extraction bounds setup but not hold or skew.
        Fill beside a capture branch of the tree makes hold worse (0.031 ns

@@ -78,5 +78,12 @@ which the kit's main deck does not check but sign-off's extra rules do::
 The pieces were cut back to the free region after the width filter, which left slivers. The
 fill no longer cuts them back, checks every layer's pieces for the filler width and space with
 KLayout's own width and space checks, drops any piece that breaks them, and stops if one is
-left. On Metal2 of the 110 MHz GDS it dropped 1,331 of 71,721 pieces (724,733 um2 left). DRC
-on the GDS of the committed fill has not been run outside the release run.
+left. The GDS step of flow/flow.mk at d60222a, run on the final 110 MHz
+database of closure-3 (fill-6), dropped 4 pieces on Metal1, 1,331 on Metal2, 343 on Metal3,
+280 on Metal4 and 3,881 on Metal5 (whose check uses its own 1.6 um gap), and none on TopMetal1
+and Activ. Sign-off's DRC on that GDS (drc-fill-2, ``--only drc`` at 3 jobs, 46 minutes)::
+
+   PASS  drc          3 of 3 items passed, 2756 s
+
+The density deck was not run on the GDS of fill-6. Its Metal2 and Metal3 fill are 724,733 and
+581,888 um2, 0.3 and 0.1 points of density under fill-4.

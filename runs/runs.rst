@@ -58,6 +58,8 @@ fill-4     2f5db2a fill      n/a       n/a       n/a       n/a      n/a n/a     
 density-2  2f5db2a density   n/a       n/a       n/a       n/a      1   n/a       :doc:`fill`
 density-3  2f5db2a density   n/a       n/a       n/a       n/a      1   n/a       :doc:`fill`
 drc-fill-1 2f5db2a DRC, LVS  n/a       n/a       n/a       n/a      n/a n/a       :doc:`fill`
+fill-6     d60222a fill      n/a       n/a       n/a       n/a      n/a n/a       :doc:`fill`
+drc-fill-2 d60222a DRC       n/a       n/a       n/a       n/a      0   n/a       :doc:`fill`
 ft-2       b7adf02 fill time +0.119 ns 0.000 ns  +0.024 ns n/a      n/a n/a       :doc:`fill_timing`
 ft-3       b7adf02 fill time +0.021 ns 0.000 ns  +0.025 ns n/a      n/a n/a       :doc:`fill_timing`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================

@@ -99,7 +99,8 @@ Open (`signoff/pending` is empty; these are the project's own):
     configurations, since it is written for a filled chip and would hold the block to the
     TopMetal2 minimum, which is the top level's. Sign-off's DRC and LVS on the filled GDS have
     passed LVS and broken the filler width and space rules on a trial (drc-fill-1); the fill
-    now drops such pieces, and DRC on the committed fill has not run yet.
+    now drops such pieces, and sign-off's DRC passed on the committed fill of the 110 MHz GDS
+    of release 1.0 (drc-fill-2). DRC and LVS on the 115 MHz filled GDS have not run.
   * Timing with the fill as grounded metal: 115 MHz setup +0.021 ns and hold +0.025 ns, 110 MHz
     +0.119 ns and +0.024 ns (ft-2, ft-3, [runs/fill_timing.rst](runs/fill_timing.rst)).
   * Electromigration: no supply segment or via over its limit (worst 24.6%, a Metal1 rail) and
