@@ -242,3 +242,17 @@ threads each, with ``repair_antennas`` on one thread (``set_thread_count 1`` aro
 ``grt.odb`` files still differed (87,689,502 and 87,689,478 bytes), so the single-thread repair
 does not make the database repeat, and ``flow/grt.tcl`` was left as it was. The difference is
 open; it does not reach ``route.odb``.
+
+Run grt-det-2 compared the two databases of grt-det-1 byte by byte. With the antenna repair on
+one thread, the first byte that differs moved from 11,301,445 (the access points' table, in the
+two release builds above) to 55,358,982, and the access points, dumped by id from 1 for the
+first 7,000 or so ids, are the same in both. At byte 55,358,982 both files hold a list of pin
+ids of the instance-pin table, all of them output pins (for example ``_177775_/Y`` on net
+``_089453_``), in 16 ascending runs. The list is 2,500 long in one file and 2,499 in the other:
+the two hold the same set of pins, and the first holds ``_177775_/Y`` once more. Which
+structure of the database the list belongs to, which step appends to it, and where the other
+20 bytes of length come from were not traced. The single-thread repair is therefore not in
+``flow/grt.tcl``: it would rerun the global route and the route stage in every build folder
+without making ``grt.odb`` repeat. The stage stamps (``$(FLOW_BUILD)/stamps``) follow the
+scripts and settings and the stamp of the stage before, not the bytes of a database, so a
+rebuilt ``grt.odb`` that differs in its bytes does not make the route stage run again.

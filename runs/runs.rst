@@ -62,6 +62,8 @@ fill-6     d60222a fill      n/a       n/a       n/a       n/a      n/a n/a     
 drc-fill-2 d60222a DRC       n/a       n/a       n/a       n/a      0   n/a       :doc:`fill`
 ft-2       b7adf02 fill time +0.119 ns 0.000 ns  +0.024 ns n/a      n/a n/a       :doc:`fill_timing`
 ft-3       b7adf02 fill time +0.021 ns 0.000 ns  +0.025 ns n/a      n/a n/a       :doc:`fill_timing`
+grt-det-1  b5ba55b gl. route n/a       n/a       n/a       n/a      n/a n/a       :doc:`eco_stage_faults`
+grt-det-2  952f72b gl. route n/a       n/a       n/a       n/a      n/a n/a       :doc:`eco_stage_faults`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
