@@ -108,10 +108,14 @@ Open (`signoff/pending` is empty; these are the project's own):
   * The closure round now holds every clock net through the antenna repair (eco-fix-2), and the
     ECO rounds follow content stamps ([runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
     Its databases differ from release 1.0's in 23 wires and have not been signed off.
-* `grt.odb` differs in its bytes from one build to the next, through the order in which the
-  antenna repair's pin access makes the diodes' access points. Running the repair on one thread
-  did not make two builds equal (two runs at 5 threads still differed), so `flow/grt.tcl` is
-  unchanged; `route.odb` is the same in both builds.
+* `grt.odb` differs in its bytes from one build to the next. In two release builds the first
+  difference was the order in which the antenna repair's pin access numbers the diodes' access
+  points. With the repair on one thread (grt-det-1) the access points repeat, but the files
+  still differ, from a list of output-pin ids that holds one pin once more in one build
+  (grt-det-2); which step writes that list was not traced, so `flow/grt.tcl` is unchanged.
+  `route.odb` is the same in both release builds, and the stage stamps follow scripts and
+  settings, not database bytes, so the difference reruns nothing
+  ([runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
 
 ## Release
 
