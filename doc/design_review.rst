@@ -177,7 +177,7 @@ open until every test or run that covers it has passed.
        share (``flow/fill.py``). Every database stays unfilled.
      - both whole sign-off runs on the filled GDS (routing, DRC, LVS),
        ``[frozen]`` and ``make check-frozen`` on the unfilled databases
-     - open: sign-off's DRC and LVS on a trial filled 110 MHz GDS (drc-fill-1) passed LVS and broke the filler width and space rules (MnFil.a1, MnFil.b) on some pieces, which the fill now drops, and sign-off's DRC on the committed fill passed (drc-fill-2); open until the release run on the filled GDS of both revisions (release-2) has passed
+     - closed: in release-2 both whole sign-off runs read the filled GDS and passed, DRC and LVS included (signoff-14, signoff-15), and the 115 MHz run's frozen check and ``make check-frozen`` passed on the unfilled databases. Before it, a trial fill broke the filler width and space rules (MnFil.a1, MnFil.b) on some pieces (drc-fill-1), which the fill now drops (drc-fill-2)
    * - R11-2
      - Grounded fill in the extraction bounds setup but not hold or skew.
        Fill beside a capture branch of the tree makes hold worse (0.031 ns
@@ -188,7 +188,7 @@ open until every test or run that covers it has passed.
        next to it (0.5 um from data wires). The bound's extraction reports
        the largest change on any clock net, and hold at both corners.
      - the timing run with fill of each revision (``make report-fill-timing``)
-     - open: trial fill passed with setup +0.021 ns and hold +0.025 ns at 115 MHz, the largest clock-net rise 9.0% (fill-timing-3); open until the release run on the filled GDS of both revisions (release-2) has passed
+     - closed: in release-2 the bound passed on both revisions, 115 MHz setup +0.021 ns and hold +0.025 ns with fill, 110 MHz +0.119 ns and +0.024 ns, the largest clock-net rise 9.0%, the core clock's skew 0.004 ns larger at the slow corner (ft-4, ft-5)
    * - R11-3
      - Electromigration misses would be fixed with wider straps or a
        stronger tree, which the freeze after the netlist forbids and
@@ -198,7 +198,8 @@ open until every test or run that covers it has passed.
        place, cause and the fix for a later base.
      - ``make check-em`` of both revisions (em-1)
      - closed: no segment over its limit, grid worst 24.6%, clock nets
-       worst 30.7% (em-1)
+       worst 30.7% (em-1); in release-2 grid worst 23.5% (110 MHz) and
+       24.6% (115 MHz), clock nets 30.7%
    * - R11-4
      - ``make report-density REVISION=115`` wrote over the 110 MHz report,
        and the report failed only when the deck did not run, so a density
@@ -208,7 +209,7 @@ open until every test or run that covers it has passed.
        any marker of a layer that the block owns.
      - the density report of each revision in the release run, and its run
        on the GDS without fill, which must fail (``make report-density-bad``)
-     - open: trial fill of both revisions passed the deck (density-2, density-3); open until the release run on the filled GDS of both revisions (release-2) has passed
+     - closed: in release-2 each revision's report (its own folder) gave DENSITY PASS, and ``make report-density-bad`` failed on the GDS without fill with 88 markers, as it must
    * - R11-5
      - The kit's fill scripts fill only inside a seal ring, and their
        TopMetal switch turns TopMetal1 and TopMetal2 off together, while
@@ -216,4 +217,4 @@ open until every test or run that covers it has passed.
      - medium
      - The block's own fill from the kit's filler rules, citing them.
      - the density report
-     - open: every layer of the block within the kit's limits on trial fill of both revisions (density-2, density-3); open until the release run on the filled GDS of both revisions (release-2) has passed
+     - closed: every layer of the block within the kit's limits, globally and in every window, on both revisions in release-2, with no fill on TopMetal2

@@ -6,9 +6,11 @@ Pahrump-warp is a flat hard block of 2,118.72 x 1,644.30 um (core 2,058.24 x
 Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
-to the top level. Both revisions are signed off in release 1.0 (tag
-``v1.0``, sign-off runs signoff-12 and signoff-13 from a clean checkout);
-what remains open is listed under "Open items" below.
+to the top level. Both revisions are signed off with their fill in release
+1.1 (commit 952f72b, sign-off runs signoff-14 and signoff-15 from a clean
+checkout, run release-2), after release 1.0 without fill (commit f54fc18,
+signoff-12 and signoff-13); what remains open is listed under "Open items"
+below.
 
 Pins and budgets
 ----------------
@@ -179,8 +181,11 @@ The GDS of each revision carries the block's own fill on Activ, Metal1 to
 Metal5 and TopMetal1, as plain boxes on the kit's filler datatype 22 in the
 top cell. It is made in the GDS step (``flow/fill.py``) from the kit's filler
 rules, and it brings every layer that the block owns within the kit's density
-limits over the die and in every 800 um window (:doc:`../runs/fill`). The
-databases, the LEF, the netlist and the SPEF views have no fill.
+limits over the die and in every 800 um window (:doc:`../runs/fill`). In
+release-2 the kit's density deck passed on both revisions, Metal2 the closest
+to its minimum (36.5% against 35%), and both sign-off runs passed DRC and LVS
+on the filled GDS. The databases, the LEF, the netlist and the SPEF views
+have no fill.
 
 The top level fills TopMetal2 over the block, which the block leaves empty
 (TM2.c asks for 25% over the chip). It must not add fill of its own inside
@@ -223,7 +228,9 @@ File                            Contents
 The SPEF of each corner is extracted from the unfilled database, so it does
 not include the fill. The fill adds capacitance to the block's wires, and the
 timing run with the fill as grounded metal bounds what that costs inside the
-block (:doc:`../runs/fill_timing`). A top level that times the block with
+block (:doc:`../runs/fill_timing`): in release-2, 0.040 ns of setup at
+115 MHz (+0.061 to +0.021 ns) and 0.006 ns of hold at the fast corner, with
+at most 9.0% more capacitance on any clock net. A top level that times the block with
 these SPEF files should keep that bound as margin on the paths through the
 block's ports, or extract the block from its filled GDS with its own rules.
 
@@ -288,8 +295,8 @@ Open items
 ----------
 
 ``signoff/pending`` is empty: every item that sign-off judges passes in the
-whole runs of both revisions (signoff-12, signoff-13). These remain for the
-top level:
+whole runs of both revisions on their filled GDS (signoff-14, signoff-15, release
+1.1). These remain for the top level:
 
 * The block has 47,851 logic cells at its first synthesis against the
   requirements' estimate of about 32,000 (:doc:`spec`, cell count).
@@ -299,3 +306,6 @@ top level:
   slack and up to 0.17 ns on single endpoints (run corr-3). The routed
   databases met timing after the closure round and the 115 MHz round, so
   this affects a new layout, not these views.
+* With its fill as grounded metal the 115 MHz revision keeps +0.021 ns of
+  setup (ft-5). A top level whose own fill or extraction of the block adds
+  more than the bound should time the block from its filled GDS.

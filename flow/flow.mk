@@ -23,7 +23,7 @@ ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad fill-image clean-flow
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -137,6 +137,16 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(STAMPS)/gds
 	klayout -b -r $(FLOW_DIR)/layout_image.py -rd layout_def=$(FLOW_BUILD)/6_final.def \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	    -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(FLOW_BUILD)/routed.png
+
+# Picture of one window of the filled 110 MHz GDS on one layer: wires, fill, and the clock and
+# slow-path wires that the fill keeps its wider distance from. It reads the GDS step's output
+# as it is and builds nothing.
+FILL_IMAGE_LAYER ?= Metal4
+FILL_IMAGE_WINDOW ?= 900 700 1100 850
+fill-image:
+	klayout -b -r $(FLOW_DIR)/fill_image.py -rd gds=$(FLOW_BUILD)/6_final.gds \
+	    -rd guard=$(FLOW_BUILD)/fill/guard.txt -rd layer=$(FILL_IMAGE_LAYER) \
+	    -rd window="$(FILL_IMAGE_WINDOW)" -rd png=$(FLOW_BUILD)/filled_$(FILL_IMAGE_LAYER).png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.odb

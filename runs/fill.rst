@@ -87,3 +87,11 @@ and Activ. Sign-off's DRC on that GDS (drc-fill-2, ``--only drc`` at 3 jobs, 46 
 
 The density deck was not run on the GDS of fill-6. Its Metal2 and Metal3 fill are 724,733 and
 581,888 um2, 0.3 and 0.1 points of density under fill-4.
+
+In the release
+--------------
+
+Run release-2 (``make signoff`` from a clean checkout of 952f72b, :doc:`release_2`) made the
+fill in the GDS step of both revisions, on their new databases. The kit's density deck passed on
+both (``DENSITY PASS``, Metal2 the closest to its minimum at 36.49% and 36.52%), and the whole
+sign-off runs on the filled GDS passed DRC and LVS on both revisions (signoff-14, signoff-15).

@@ -117,8 +117,21 @@ What the bound leaves out
 Grounded fill bounds the added capacitance on data paths, since floating fill couples less, but
 it says nothing of the coupling between two nets through a floating box, and no crosstalk
 analysis was run. The trial GDS files were read from the fill step in development, which was not
-committed at these runs, so the make target has not yet run inside ``make signoff`` on a GDS of
-the flow's own. Hold is not bounded by the fill, since hold is a difference against the clock,
+committed at these runs; release-2 then ran the make target inside ``make signoff`` on the GDS
+of the flow's own fill (below). Hold is not bounded by the fill, since hold is a difference against the clock,
 and the hold figures above are a check from the same extraction. OpenRCX reads a 2 to 5 um fill
 box with the pattern tables of a wire, which has not been compared with a field solver. The
 typical corner was not timed, and Activ fill was left out.
+
+In the release
+--------------
+
+Run release-2 (``make signoff`` from a clean checkout of 952f72b, :doc:`release_2`) ran the
+bound on both revisions' own filled GDS and their new databases: 110 MHz setup +0.119 ns and
+hold +0.024 ns, 115 MHz setup +0.021 ns and hold +0.025 ns with fill, every mode and corner met,
+the capacitance check passed on all 40 probe nets, and the largest clock-net rise was 9.0% on
+``clknet_0_u_tile_cache.g_slot[38].entry_clk`` in both. These are the figures of ft-2 and ft-3
+to the picosecond. Runs ft-4 and ft-5 repeated the bound on that build folder with sign-off's
+``report.json`` beside it: the base extraction's setup and hold lie within 0.002 ns of
+signoff-14 and signoff-15 in every mode and corner (a second check that the bound's extraction
+is sign-off's).

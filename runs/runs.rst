@@ -64,6 +64,11 @@ ft-2       b7adf02 fill time +0.119 ns 0.000 ns  +0.024 ns n/a      n/a n/a     
 ft-3       b7adf02 fill time +0.021 ns 0.000 ns  +0.025 ns n/a      n/a n/a       :doc:`fill_timing`
 grt-det-1  b5ba55b gl. route n/a       n/a       n/a       n/a      n/a n/a       :doc:`eco_stage_faults`
 grt-det-2  952f72b gl. route n/a       n/a       n/a       n/a      n/a n/a       :doc:`eco_stage_faults`
+release-2  952f72b release   +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`release_2`
+signoff-14 952f72b sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`release_2`
+signoff-15 952f72b sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`release_2`
+ft-4       952f72b fill time +0.119 ns 0.000 ns  +0.024 ns n/a      n/a n/a       :doc:`release_2`
+ft-5       952f72b fill time +0.021 ns 0.000 ns  +0.025 ns n/a      n/a n/a       :doc:`release_2`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -104,6 +109,17 @@ failed) are the whole runs with ``--record``, on the commit that emptied the pen
 runs started before them without ``--record`` were stopped, since their record check could not
 pass against the figures of signoff-2. Runs signoff-10 (110 MHz) and signoff-11 (115 MHz) are
 the whole runs on the same databases after the bench fix of a87d444, both SIGNOFF PASS.
+
+Runs em-1 to ft-3 are the parts of release 1.1, each run on or from the databases of release 1.0: the
+electromigration check (:doc:`electromigration`), the ECO stage's fixes (eco-fix-2 the closure
+round, eco-fix-4 the 115 MHz round, :doc:`eco_stage_faults`), trial and committed fill with the
+density deck and sign-off's DRC and LVS on the filled GDS (:doc:`fill`; the 1 of density-2
+and density-3 is TM2.c, the top level's rule), and the timing bound with fill (ft-2 at 110 MHz,
+ft-3 at 115 MHz, :doc:`fill_timing`). Runs grt-det-1 and grt-det-2 are the global route twice
+from one tree database, and the comparison of the two results. Run release-2 is ``make
+signoff`` from a clean checkout of 952f72b, the release 1.1, with the whole sign-off runs
+signoff-14 (110 MHz) and signoff-15 (115 MHz) on the filled GDS; its figures are the 110 MHz
+ones. Runs ft-4 and ft-5 repeated its timing bound with fill with sign-off's figures beside it.
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)

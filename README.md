@@ -10,35 +10,47 @@ clock, with a 115 MHz revision by timing ECO on the routed database.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final 110 MHz layout (run closure-3, drawn by the final stage at commit
-506496a): the four cache banks in two rows with the cache band between them, the code stores
-and the row buffer along the south edge. The 115 MHz revision differs from it in 12 cells.
+The picture is the final 110 MHz layout (run release-2, drawn by the final stage,
+`flow/layout_image.py`, at commit 952f72b): the four cache banks in two rows with the cache band
+between them, the code stores and the row buffer along the south edge. The 115 MHz revision
+differs from it in 12 cells.
+
+![Fill on Metal4](doc/images/fill_metal4.png)
+
+A 200 x 150 um window of the filled 110 MHz GDS on Metal4 (x 900 to 1,100 um, y 700 to
+850 um; run release-2, drawn by `make fill-image` with `flow/fill_image.py`): wires grey, fill
+blue, clock wires red and slow-path wires yellow, which the fill keeps 2 um from; an SRAM's pins
+at the top left.
 
 ## Targets and results
 
-**Both revisions are signed off, and release 1.0 is made.** One `make signoff` from a clean
-checkout of commit f54fc18 (run release-1, tag `v1.0`) built both revisions from synthesis to
-GDS and gave SIGNOFF PASS in both whole runs: signoff-12 for the 110 MHz revision
-(`signoff/pahrump_warp.toml`) and signoff-13 for the 115 MHz revision
-(`signoff/pahrump_warp_115.toml`). Its databases are byte for byte those of closure-3 and eco115-2,
-which signoff-10 and signoff-11 passed at a87d444, so the figures below are from signoff-12
-and signoff-13 unless the cell names another run.
+**Both revisions are signed off with their fill, and release 1.1 is made.** One `make signoff`
+from a clean checkout of commit 952f72b (run release-2) built both revisions from synthesis to
+their filled GDS and gave SIGNOFF PASS in both whole runs on the filled GDS: signoff-14 for the
+110 MHz revision (`signoff/pahrump_warp.toml`) and signoff-15 for the 115 MHz revision
+(`signoff/pahrump_warp_115.toml`). The same run passed the kit's density deck on both
+revisions, the timing bound with the fill and the electromigration checks. The figures below
+are from signoff-14 and signoff-15 and the other parts of release-2 unless the cell names
+another run. Release 1.0 (commit f54fc18, without fill) is kept under Release below.
 
-| Target | Requirement | 110 MHz (signoff-12) | 115 MHz (signoff-13) |
+| Target | Requirement | 110 MHz (signoff-14) | 115 MHz (signoff-15) |
 |---|---|---|---|
 | Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.176 ns, TNS 0 | +0.062 ns, TNS 0 |
+| Setup and hold with the fill | met, fill as grounded metal (own bound) | +0.119 ns, hold +0.024 ns (ft-4) | +0.021 ns, hold +0.025 ns (ft-5) |
 | Hold | every mode and corner | +0.032 ns (fast corner) | +0.031 ns |
-| ECO size | at most 4% of the instances | n/a | 12 instances, 0.017% (eco115-2) |
+| ECO size | at most 4% of the instances | n/a | 12 instances, 0.017% (release-2's round) |
 | Frozen layout | RTL, macros, pins, grid, clock tree kept | n/a | sign-off's frozen and equivalence checks pass; `make check-frozen` (macros, Metal5 straps, supply wires on every layer) passes |
 | Sustained rate | 0.95 pixels a cycle | 0.996 (996 a kilocycle; 939 on the steep keystone) | 0.996 (996; 939 steep), the bench at 8.6957 ns |
 | Size | about 32,000 cells (an estimate before any RTL) | 47,851 logic cells at the first synthesis, the planned size in `doc/spec.rst` (the tile cache's 64-slot table, fill queues and replay buffer are flip-flops; 32 slots would save 10% and miss the rate); 98,793 cells in sign-off's synthesis count | the same netlist |
-| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,810 um2), 55.9% at the floorplan (place-5) | the same |
-| Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 91 ps worst slew, fanout met, port skew 0.409 ns (slow) | pass |
+| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,811 um2), 55.9% at the floorplan (place-5) | the same |
+| Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 91 ps worst slew, fanout met, port skew 0.410 ns (slow) | pass |
 | SRAM outputs | 64 fF | worst 56.98 fF | pass |
 | Electrical | Liberty limits | no pin over (worst slew 0.526 ns on an SRAM address, limit 0.595) | pass |
 | Static IR drop | 3% per rail | 0.186% VDD, 0.148% VSS | pass |
 | Routing, antennas | no short, open or rule fault | pass | pass |
-| DRC, LVS | clean | 0 violations of 862 KLayout rules (density not checked), LVS pass | pass |
+| DRC, LVS | clean, on the filled GDS | 0 violations of 862 KLayout rules, LVS pass | pass |
+| Density | the kit's global and window rules on the block's layers | every layer within its limits (`make report-density`), Metal2 closest at 36.49% against 35%; TopMetal2 is the top level's. Sign-off's density option is off in both configurations, since it is written for a filled chip and would hold the block to the TopMetal2 minimum | the same, Metal2 36.52% |
+| Electromigration | the LEF's average current-density limits | grid worst 23.5% of the limit (Metal1 rail), clock nets worst 30.7% at 115 MHz (`make check-em`) | grid 24.6%, clock 30.7% |
 | Power | recorded | 34.5 mW on the workload | 36.0 mW |
 | Coverage | 90% of lines and branches | 99.36% and 98.98% | pass |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0%; every survivor is killed by a unit bench or the long run (`doc/verification.rst`) | 96.7% and 70.0%, the same seven survivors |
@@ -46,7 +58,11 @@ and signoff-13 unless the cell names another run.
 | Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 948 or 949 flops and 85 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
 | No unknown control output after reset | four-state simulation on `rtl/` | pass (`make -C tests/xprop check`) | the same RTL |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: the release in
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: release 1.1 in
+[runs/release_2.rst](runs/release_2.rst), its fill in [runs/fill.rst](runs/fill.rst), the
+timing with fill in [runs/fill_timing.rst](runs/fill_timing.rst), electromigration in
+[runs/electromigration.rst](runs/electromigration.rst), the ECO stage's fixes in
+[runs/eco_stage_faults.rst](runs/eco_stage_faults.rst), release 1.0 in
 [runs/release_1.rst](runs/release_1.rst), the third pass,
 its closure round, its sign-off and the 115 MHz round in
 [runs/calibrated_pass.rst](runs/calibrated_pass.rst), the estimate correlation in
@@ -66,21 +82,38 @@ Closed:
   check all long codes (DR-8) and place the upload grant against frame start (R2-3), resets at
   their 200 ns minimum, start-state runs from all ones and random states.
 * The 110 MHz revision: calibrated wire model, the fixed outline, the rebuilt clock tree and
-  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-10 and
-  signoff-12).
+  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-10, signoff-12 and
+  signoff-14 with fill).
 * The post-route ECO stage (`eco/eco_round.tcl`): sizing first, new nets estimated, only
   touched nets rerouted, every unchanged clock net held (FIXED, with a copy of its shapes that
   the router sees), changed cells moved off held clock wires, the real wires checked in a
   session of its own, and a record that compares every wire and fails on a changed clock net
   (`make eco-check-bad`).
 * The 115 MHz revision by one ECO round: 12 instances, no clock net changed, signed off
-  (SIGNOFF PASS, signoff-11 and signoff-13); DR-9 read on it. Its mutant check first failed its baseline
+  (SIGNOFF PASS, signoff-11, signoff-13 and signoff-15 with fill); DR-9 read on it. Its mutant check first failed its baseline
   (signoff-9) on a race between the bench's frame start and the block at the clock edge, which
   the bench now avoids by driving that pulse 1 ns after the edge (a87d444).
 * Hand-off views of both revisions (`make views`, `make views REVISION=115`) and the own
   checks (`make own-checks`: scan shift on both final netlists, four-state, start states,
   utilization, clock latency and skew, frozen layout), each seen failing on its bad input.
 * Release 1.0: `make signoff` from a clean checkout of f54fc18 (release-1), tag `v1.0`.
+* Fill and density: `flow/fill.py` fills Activ, Metal1 to Metal5 and TopMetal1 in the GDS step
+  that both revisions share, from the kit's filler rules, and keeps 2 um from clock wires and
+  slow-path wires (0.5 um from other wires); every database, LEF, netlist and SPEF stays
+  unfilled. The kit's density deck passes on every layer that the block owns on both revisions
+  (`make report-density`, one reports folder each, failing on any marker of the block's layers
+  and seen to fail on the GDS without fill). The GDS carries the kit's nofill marks for the top
+  level ([doc/integration.rst](doc/integration.rst), Fill).
+* Timing with the fill: `make report-fill-timing` extracts each revision with its fill as
+  grounded metal, checks that the extraction sees it, and times both modes at both corners;
+  both revisions are met (115 MHz setup +0.021 ns, hold +0.025 ns; largest clock-net rise 9.0%).
+* Electromigration: `make check-em` holds every VDD and VSS segment and via, and every clock
+  net at 115 MHz, to the LEF's average current-density limits; nothing is over (worst 24.6% and
+  30.7%).
+* The ECO stage's faults: the closure round holds every clock net through the antenna repair
+  (release-2's round: no clock net to the second route), and its rounds follow content stamps.
+* Release 1.1: `make signoff` from a clean checkout of 952f72b (release-2), both revisions
+  SIGNOFF PASS on their filled GDS (signoff-14, signoff-15).
 
 Open (`signoff/pending` is empty; these are the project's own):
 
@@ -90,24 +123,13 @@ Open (`signoff/pending` is empty; these are the project's own):
   0.172 ns, scan-data pins of three slots); it was about 0.3 ns at corr-2. The closure round
   repairs what is left on the extraction.
 * Whole-frame behaviour is tested by a long run outside the signed-off bench (`make test-long`).
-* Release 1.1 (both revisions with fill) is not made yet. Its parts are committed, each run
-  on the databases of release 1.0 and trial fills of their GDS:
-  * Fill and density: `flow/fill.py` fills Activ, Metal1 to Metal5 and TopMetal1 in the GDS
-    step of both revisions, the databases stay unfilled, and the kit's density deck passes on
-    every layer that the block owns, globally and in every window, on both revisions (density-2,
-    density-3, [runs/fill.rst](runs/fill.rst)). Sign-off's density option stays off in both
-    configurations, since it is written for a filled chip and would hold the block to the
-    TopMetal2 minimum, which is the top level's. Sign-off's DRC and LVS on the filled GDS have
-    passed LVS and broken the filler width and space rules on a trial (drc-fill-1); the fill
-    now drops such pieces, and sign-off's DRC passed on the committed fill of the 110 MHz GDS
-    of release 1.0 (drc-fill-2). DRC and LVS on the 115 MHz filled GDS have not run.
-  * Timing with the fill as grounded metal: 115 MHz setup +0.021 ns and hold +0.025 ns, 110 MHz
-    +0.119 ns and +0.024 ns (ft-2, ft-3, [runs/fill_timing.rst](runs/fill_timing.rst)).
-  * Electromigration: no supply segment or via over its limit (worst 24.6%, a Metal1 rail) and
-    no clock net (worst 30.7%) (em-1, [runs/electromigration.rst](runs/electromigration.rst)).
-  * The closure round now holds every clock net through the antenna repair (eco-fix-2), and the
-    ECO rounds follow content stamps ([runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
-    Its databases differ from release 1.0's in 23 wires and have not been signed off.
+* The 115 MHz revision keeps +0.021 ns of setup with its fill as grounded metal (ft-5), a thin
+  margin. A wider keep-out of Metal4 and Metal5 fill around the nets of the worst paths is where
+  more would come from ([runs/fill_timing.rst](runs/fill_timing.rst)); floating fill, as a top
+  level may extract it, couples less, and no crosstalk analysis was run.
+* The fill's own space check uses each layer's fill gap, 0.8 um on Metal4 and 1.6 um on
+  Metal5, not the kit's 0.42 um filler space (MnFil.b), so it drops more pieces than the rules
+  need (280 and 3,881 at fill-6); Metal4 and Metal5 still reach 45.4% and 42.7%.
 * `grt.odb` differs in its bytes from one build to the next. In two release builds the first
   difference was the order in which the antenna repair's pin access numbers the diodes' access
   points. With the repair on one thread (grt-det-1) the access points repeat, but the files
@@ -119,6 +141,39 @@ Open (`signoff/pending` is empty; these are the project's own):
 
 ## Release
 
+### Release 1.1
+
+Release 1.1 is commit 952f72b. Run release-2 (`make signoff` on a fresh clone of it with an
+empty build folder, 176 minutes) built both revisions to their filled GDS, the decoder-loop
+report, the views, the density report and the timing bound with fill of each, ran the whole
+sign-off of each on its filled GDS, and the own checks, electromigration included:
+
+| Revision | Configuration | Sign-off run | Verdict | Density | Fill timing |
+|---|---|---|---|---|---|
+| 110 MHz | `signoff/pahrump_warp.toml` | signoff-14 | SIGNOFF PASS (30 passed) | DENSITY PASS | setup +0.119 ns, hold +0.024 ns |
+| 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-15 | SIGNOFF PASS (31 passed) | DENSITY PASS | setup +0.021 ns, hold +0.025 ns |
+
+Every own check passed and failed on its bad input. The record is
+[runs/release_2.rst](runs/release_2.rst). Changes since release 1.0:
+
+* Fill in the GDS step of both revisions (`flow/fill.py`, `flow/fill_guard.py`,
+  `flow/fill_nets.tcl`), with the kit's nofill marks for the top level; the GDS view of each
+  revision is the filled GDS, and the LEF, netlist and SPEF views are unchanged in kind.
+* `make report-density` per revision in its own folder, failing on any marker of the block's
+  layers; `make report-fill-timing`; `make check-em`; all three run by `make signoff` or
+  `make own-checks`, each with its failing input.
+* The ECO stage holds every clock net as special during the antenna repair, and its rounds follow
+  content stamps. The closure round's database differs from release 1.0's in 23 wires and the
+  115 MHz round's in 28; both rounds touch the same instances as before (131 and 12), and
+  sign-off's setup is within a picosecond of release 1.0's (+0.176 and +0.062 ns).
+* RTL, macros, pins, power grid, clock tree and the 115 MHz ECO size are those of release 1.0
+  (sign-off's frozen check and `make check-frozen` pass).
+
+Commits after 952f72b add records and documents and the fill picture (`make fill-image`, which
+`make signoff` does not run).
+
+### Release 1.0
+
 Release 1.0 is commit f54fc18, tagged `v1.0`. Run release-1 (`make signoff` on a fresh clone of
 it with an empty build folder, 158 minutes) built both revisions, the decoder-loop report and
 the views of both, and ran the whole sign-off of each and the own checks:
@@ -129,9 +184,9 @@ the views of both, and ran the whole sign-off of each and the own checks:
 | 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-13 | SIGNOFF PASS (31 passed) |
 
 Every own check passed and failed on its bad input. The record is
-[runs/release_1.rst](runs/release_1.rst). Commits after the tag add records, documents and
-the density report (`make report-density`, which `make signoff` does not run). The open items
-under Status are the project's own; none of them is an item that sign-off judges.
+[runs/release_1.rst](runs/release_1.rst). It has no fill, so the kit's density rules fail on
+every layer but GatPoly (density-1); release 1.1 replaces it for tape-out. The open items under
+Status are the project's own; none of them is an item that sign-off judges.
 
 ## Using the repository
 
@@ -155,8 +210,9 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make report-density` | The kit's density deck on the final filled GDS, each layer's density and the markers by rule, failing on any marker of a layer the block owns (`REVISION=115` for that revision; about 7 minutes at 3 threads) |
 | `make report-fill-timing` | Setup and hold of a revision with its fill as grounded metal, beside the same extraction without fill (about 5 minutes at 4 threads) |
 | `make check-em` | Electromigration of the supply grid from sign-off's IR currents, and of the clock nets at 115 MHz |
-| `make own-checks` | Scan shift and four-state simulations, utilization and clock reports, each with its failing input |
-| `make signoff` | Both revisions from a clean checkout to GDS, the decoder-loop report, their views, both whole sign-off runs and the own checks (hours; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs) |
+| `make own-checks` | Scan shift, four-state and start-state simulations, frozen layout, utilization and clock reports, electromigration of both revisions, and the failing inputs of these and of the density and fill-timing reports |
+| `make signoff` | Both revisions from a clean checkout to their filled GDS, the decoder-loop report, their views, the density report and the timing bound with fill of each, both whole sign-off runs and the own checks with electromigration (176 minutes in release-2; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs) |
+| `make fill-image` | Picture of one window of the filled 110 MHz GDS on one layer (`FILL_IMAGE_LAYER`, `FILL_IMAGE_WINDOW` in um) into `build/flow/filled_LAYER.png`; reads the GDS as it is and builds nothing |
 | `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run; all passed) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
