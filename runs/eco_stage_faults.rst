@@ -249,9 +249,15 @@ two release builds above) to 55,358,982, and the access points, dumped by id fro
 first 7,000 or so ids, are the same in both. At byte 55,358,982 both files hold a list of pin
 ids of the instance-pin table, all of them output pins (for example ``_177775_/Y`` on net
 ``_089453_``), in 16 ascending runs. The list is 2,500 long in one file and 2,499 in the other:
-the two hold the same set of pins, and the first holds ``_177775_/Y`` once more. Which
-structure of the database the list belongs to, which step appends to it, and where the other
-20 bytes of length come from were not traced. The single-thread repair is therefore not in
+the two hold the same set of pins, and the first holds ``_177775_/Y`` once more. That pin's
+preferred access point is id 864, pin Y of ``sg13g2_inv_1``, which 2,286 pins prefer in both
+files (counted over every pin's preferred access points). The list is most likely that access
+point's own list of pins, which also keeps pins that preferred it before a later pin-access
+update moved them on, so its length depends on how often the incremental updates of the stage
+(the repairs' global route and the antenna repair) reassigned them. This was read from the
+counts alone; OpenROAD's Tcl and Python interfaces do not return the list, so it was not
+confirmed, and which update appends the extra entry, and where the other 20 bytes of length
+come from, were not traced. The single-thread repair is therefore not in
 ``flow/grt.tcl``: it would rerun the global route and the route stage in every build folder
 without making ``grt.odb`` repeat. The stage stamps (``$(FLOW_BUILD)/stamps``) follow the
 scripts and settings and the stamp of the stage before, not the bytes of a database, so a
