@@ -34,6 +34,11 @@ puts [format "grt: before repair setup WNS %s ns, TNS %s ns, hold WNS %s ns" \
 # of slack after extraction (run corr-2).
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
+# The repairs and the antenna repair run on one thread. On more, their incremental pin-access
+# updates number the diodes' access points and append pins to an access point's list in an
+# order that changed from build to build, so that grt.odb differed in its bytes while route.odb
+# did not (runs grt-det-1 to grt-det-3). On one thread two builds are byte-identical.
+set_thread_count 1
 global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
@@ -46,6 +51,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 # Diodes go in before fill, so the fill takes the rest of each row.
 repair_antennas -ratio_margin 30 -iterations 5
 check_antennas -report_file $build_dir/reports/grt_antennas.rpt
+set_thread_count $::env(THREADS)
 
 # Fill
 # Plain fill cells only. The kit's decap cells break rule M1.b next to routed wires.

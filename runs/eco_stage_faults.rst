@@ -262,3 +262,18 @@ come from, were not traced. The single-thread repair is therefore not in
 without making ``grt.odb`` repeat. The stage stamps (``$(FLOW_BUILD)/stamps``) follow the
 scripts and settings and the stamp of the stage before, not the bytes of a database, so a
 rebuilt ``grt.odb`` that differs in its bytes does not make the route stage run again.
+
+Run grt-det-3 put the whole repair part of the stage on one thread, from
+``global_route -start_incremental`` through the repairs, the detailed placement, the
+incremental route's end and the antenna repair and check, with pin access, the first global
+route, fill and the reports at the stage's thread count. Two builds from release-2's
+``cts.odb`` at 3 threads each (16 minutes each for the stage) wrote byte-identical ``grt.odb``
+files (87,689,498 bytes, MD5 35616457), with the same setup (+0.059 ns) and hold (-0.025 ns)
+estimates as release-2's stage. The dump of eco-fix-6 (instances, pins and their preferred
+access points, wires, guides, properties) is the same for this ``grt.odb`` and release-2's,
+and the route stage run on it at 10 threads, as the flow pins it, wrote a ``route.odb``
+byte-identical to release-1's and release-2's (MD5 33712ee5). ``flow/grt.tcl`` now runs that
+part on one thread. Only two builds at one thread count were compared, so this shows the order
+repeating there, not at every count. Changing the script changes the stage's stamp, so a build
+folder runs the global route and every later stage once more; since ``route.odb`` comes out
+the same, so do the later stages, which read it with unchanged scripts.

@@ -196,5 +196,7 @@ What the run does not include
 The long whole-frame run (``make test-long``), the Murphi models (``make model``) and the
 estimate correlation (corr-3), which run outside ``make signoff``. ``grt.odb`` again differs in
 its bytes from release-1's (87,689,510 bytes), while ``route.odb`` is the same; that difference
-is open (:doc:`eco_stage_faults`). The timing bound covers grounded fill only; floating fill,
+was open at this commit, and a later commit puts the stage's repairs on one thread, after
+which two builds gave the same ``grt.odb`` and the same ``route.odb`` as this run (grt-det-3,
+:doc:`eco_stage_faults`). The timing bound covers grounded fill only; floating fill,
 which the top level's extraction may model, couples less.

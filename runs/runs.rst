@@ -64,6 +64,7 @@ ft-2       b7adf02 fill time +0.119 ns 0.000 ns  +0.024 ns n/a      n/a n/a     
 ft-3       b7adf02 fill time +0.021 ns 0.000 ns  +0.025 ns n/a      n/a n/a       :doc:`fill_timing`
 grt-det-1  b5ba55b gl. route n/a       n/a       n/a       n/a      n/a n/a       :doc:`eco_stage_faults`
 grt-det-2  952f72b gl. route n/a       n/a       n/a       n/a      n/a n/a       :doc:`eco_stage_faults`
+grt-det-3  5f7ccde gl. route +0.059 ns n/a       -0.025 ns n/a      n/a n/a       :doc:`eco_stage_faults`
 release-2  952f72b release   +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`release_2`
 signoff-14 952f72b sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,400 :doc:`release_2`
 signoff-15 952f72b sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`release_2`
@@ -116,7 +117,9 @@ round, eco-fix-4 the 115 MHz round, :doc:`eco_stage_faults`), trial and committe
 density deck and sign-off's DRC and LVS on the filled GDS (:doc:`fill`; the 1 of density-2
 and density-3 is TM2.c, the top level's rule), and the timing bound with fill (ft-2 at 110 MHz,
 ft-3 at 115 MHz, :doc:`fill_timing`). Runs grt-det-1 and grt-det-2 are the global route twice
-from one tree database, and the comparison of the two results. Run release-2 is ``make
+from one tree database, and the comparison of the two results; grt-det-3 is the same with the
+whole repair part on one thread, whose two results were byte-identical, and its route stage
+(estimates, as in grt-1). Run release-2 is ``make
 signoff`` from a clean checkout of 952f72b, the release 1.1, with the whole sign-off runs
 signoff-14 (110 MHz) and signoff-15 (115 MHz) on the filled GDS; its figures are the 110 MHz
 ones. Runs ft-4 and ft-5 repeated its timing bound with fill with sign-off's figures beside it.

@@ -114,6 +114,11 @@ Closed:
   (release-2's round: no clock net to the second route), and its rounds follow content stamps.
 * Release 1.1: `make signoff` from a clean checkout of 952f72b (release-2), both revisions
   SIGNOFF PASS on their filled GDS (signoff-14, signoff-15).
+* `grt.odb` repeats from build to build: the global-route stage runs its repairs and the
+  antenna repair on one thread, whose incremental pin-access updates otherwise ordered access
+  points and their lists of pins differently in each build. Two builds gave byte-identical
+  `grt.odb` files, and the route stage on it the `route.odb` of both releases (grt-det-3,
+  [runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
 
 Open (`signoff/pending` is empty; these are the project's own):
 
@@ -130,17 +135,6 @@ Open (`signoff/pending` is empty; these are the project's own):
 * The fill's own space check uses each layer's fill gap, 0.8 um on Metal4 and 1.6 um on
   Metal5, not the kit's 0.42 um filler space (MnFil.b), so it drops more pieces than the rules
   need (280 and 3,881 at fill-6); Metal4 and Metal5 still reach 45.4% and 42.7%.
-* `grt.odb` differs in its bytes from one build to the next. In two release builds the first
-  difference was the order in which the antenna repair's pin access numbers the diodes' access
-  points. With the repair on one thread (grt-det-1) the access points repeat, but the files
-  still differ, from a list of output-pin ids that holds one pin once more in one build
-  (grt-det-2), most likely an access point's list of the pins that have used it, which the
-  stage's incremental pin-access updates append to; which update adds the extra entry was not
-  traced, so `flow/grt.tcl` is unchanged.
-  `route.odb` is the same in both release builds, and the stage stamps follow scripts and
-  settings, not database bytes, so the difference reruns nothing
-  ([runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
-
 ## Release
 
 ### Release 1.1
@@ -172,7 +166,11 @@ Every own check passed and failed on its bad input. The record is
   (sign-off's frozen check and `make check-frozen` pass).
 
 Commits after 952f72b add records and documents and the fill picture (`make fill-image`, which
-`make signoff` does not run).
+`make signoff` does not run), and put the global-route stage's repairs on one thread so that
+`grt.odb` repeats; the route stage on that `grt.odb` wrote a `route.odb` byte-identical to
+release-2's (grt-det-3). The later stages read it with unchanged scripts and repeated byte for
+byte between release-1, the ECO-stage runs and release-2, so they should build the released
+databases again, but no whole `make signoff` was run on that commit.
 
 ### Release 1.0
 
