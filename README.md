@@ -213,7 +213,7 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make own-checks` | Scan shift, four-state and start-state simulations, frozen layout, utilization and clock reports, electromigration of both revisions, and the failing inputs of these and of the density and fill-timing reports |
 | `make signoff` | Both revisions from a clean checkout to their filled GDS, the decoder-loop report, their views, the density report and the timing bound with fill of each, both whole sign-off runs and the own checks with electromigration (176 minutes in release-2; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs) |
 | `make fill-image` | Picture of one window of the filled 110 MHz GDS on one layer (`FILL_IMAGE_LAYER`, `FILL_IMAGE_WINDOW` in um) into `build/flow/filled_LAYER.png`; reads the GDS as it is and builds nothing |
-| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs; all passed) |
+| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs, 12.1 minutes at 5cd2e89; all passed) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
