@@ -36,6 +36,9 @@ include flow/flow.mk
 include scripts/frozen.mk
 include scripts/em.mk
 include scripts/fill_timing.mk
+include scripts/digest.mk
+include scripts/spares.mk
+include scripts/skew.mk
 
 # Constraints on the placed database
 early: $(FLOW_BUILD)/place.odb
@@ -57,21 +60,28 @@ own-checks:
 	$(MAKE) check-em REVISION=115
 	$(MAKE) report-density-bad THREADS=4
 	$(MAKE) report-fill-timing-bad
+	$(MAKE) check-spares check-spares-bad
+	$(MAKE) report-skew-sources report-skew-sources-bad
+	$(MAKE) report-skew-sources REVISION=115
+	$(MAKE) base-digest check-base-digest check-base-digest-bad
+	$(MAKE) base-digest check-base-digest REVISION=115
 
 # Both revisions from this checkout to their filled GDS, their views, the whole sign-off of each,
-# the density and fill-timing reports of each and the own checks (hours, outside CI). Every part
-# runs, and the target fails if any part failed. The thread counts are pinned, since a stage
-# repeats its layout exactly only at the same count: the flow and the closure round at 10, the
-# 115 MHz round at 8. The 110 MHz sign-off runs beside the 115 MHz round and the reports; each
-# sign-off run writes its output to build/signoff/NAME.log.
+# then the timing bound with fill of each beside sign-off's figures, and the own checks (hours,
+# outside CI). Every part runs, and the target fails if any part failed. The thread counts are
+# pinned, since a stage repeats its layout exactly only at the same count: the flow and the
+# closure round at 10, the 115 MHz round at 8. The 110 MHz sign-off runs beside the 115 MHz round
+# and the reports; each sign-off run writes its output to build/signoff/NAME.log.
+# SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv, for a new base.
 FLOW_THREADS ?= 10
 ECO_THREADS ?= 8
 SIGNOFF_JOBS ?= 7
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) final THREADS=$(FLOW_THREADS)
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/pahrump_warp -j $(SIGNOFF_JOBS) \
+	signoff run $(CONFIG) --out build/signoff/pahrump_warp -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	    > build/signoff/pahrump_warp.log 2>&1 & pid110=$$!; \
 	$(MAKE) report-density THREADS=2 > build/signoff/density_110.log 2>&1 & density110=$$!; \
 	$(MAKE) eco-115 THREADS=$(ECO_THREADS) || status=1; \
@@ -79,13 +89,11 @@ signoff:
 	tail -n 1 build/signoff/density_110.log; \
 	if [ $$status = 0 ]; then \
 	    signoff run signoff/pahrump_warp_115.toml --out build/signoff/pahrump_warp_115 \
-	        -j $(SIGNOFF_JOBS) > build/signoff/pahrump_warp_115.log 2>&1 & pid115=$$!; \
+	        -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/pahrump_warp_115.log 2>&1 & pid115=$$!; \
 	    $(MAKE) report-density REVISION=115 THREADS=2 > build/signoff/density_115.log 2>&1 & density115=$$!; \
 	    $(MAKE) report-paths THREADS=1 || status=1; \
 	    $(MAKE) views THREADS=1 || status=1; \
 	    $(MAKE) views REVISION=115 THREADS=1 || status=1; \
-	    $(MAKE) report-fill-timing || status=1; \
-	    $(MAKE) report-fill-timing REVISION=115 || status=1; \
 	    wait $$density115 || status=1; \
 	    tail -n 1 build/signoff/density_115.log; \
 	    wait $$pid115 || status=1; \
@@ -93,7 +101,12 @@ signoff:
 	fi; \
 	wait $$pid110 || status=1; \
 	tail -n 1 build/signoff/pahrump_warp.log; \
+	( $(MAKE) report-fill-timing FILL_SIGNOFF_JSON=$(abspath build/signoff/pahrump_warp/report.json); first=$$?; \
+	  $(MAKE) report-fill-timing REVISION=115 FILL_SIGNOFF_JSON=$(abspath build/signoff/pahrump_warp_115/report.json) \
+	  && [ $$first = 0 ] ) > build/signoff/fill_timing.log 2>&1 & fill=$$!; \
 	$(MAKE) own-checks THREADS=$(ECO_THREADS) || status=1; \
+	wait $$fill || status=1; \
+	tail -n 2 build/signoff/fill_timing.log; \
 	exit $$status
 
 # The decoder loop (DR-9) and the worst cache paths of the last 115 MHz round at 8.6957 ns,

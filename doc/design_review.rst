@@ -5,7 +5,9 @@ Before any design work the plan was reviewed against the requirements. The
 review worked concrete cases through the plan step by step, recomputed its
 budgets (area and pin counts, timing across boundaries and corners, clocks
 and power) and kept only the faults it could show with a failing case. A
-second review of the plan added rows R2-1 to R2-4. Each row gives the failing
+second review of the plan added rows R2-1 to R2-4, and one reading review each
+of the plans for releases 1.1 and 1.2 added rows R11-1 to R11-5 and R12-1 to
+R12-5. Each row gives the failing
 case, its severity, the fix that went into the specification or the reason
 for none, and the bench run, model check or flow run that covers it. Bench
 runs are named by their ``+test=`` plusarg (:doc:`verification`). Budgets
@@ -218,3 +220,62 @@ open until every test or run that covers it has passed.
      - The block's own fill from the kit's filler rules, citing them.
      - the density report
      - closed: every layer of the block within the kit's limits, globally and in every window, on both revisions in release-2, with no fill on TopMetal2
+   * - R12-1
+     - The release run's sign-off runs go without ``--record``, so their
+       ``record`` check holds them within 2% to ``runs/signoff.csv``, which
+       holds release 1.1's figures. The new base moves the 115 MHz round's
+       size, the cell area, the endpoint count and the power, and both
+       revisions would fail.
+     - high
+     - Both whole sign-off runs on the new base are recorded first and the
+       file is committed. The release run from a clean checkout of that
+       commit then runs without ``--record``.
+     - the recording runs and the release run
+     - open: the recording runs are in progress
+   * - R12-2
+     - The flow repairs shift-mode hold with scan enable free, so a spare
+       flop stitched to a gated flop gets a delay cell on its output, and a
+       check that allows only the next scan input fails. Protecting the hop
+       instead fails sign-off's shift hold at the fast corner.
+     - high
+     - A spare flop reaches one scan input or ``scan_out`` through buffers
+       and delay cells, which the check lists. No repair touches the spare
+       gates or their tie nets. Spare flops are stitched between ungated
+       flops where the strip has them.
+     - ``make check-spares`` and both sign-off runs
+     - open: the rebuilt base is in progress
+   * - R12-3
+     - A metal-only change routes new nets up to 150 um to spares. The ECO
+       stage mends antenna misses with new diode cells and hold misses with
+       new delay cells, both in Activ, so the base-layer check of that change
+       fails.
+     - high
+     - Each group holds an antenna diode and a delay cell. The integration
+       notes say that a metal-only change mends an antenna miss by a spare
+       diode or a change of layer and a hold miss by spare delay cells.
+     - the spare check's list of kinds, then the base-layer check of the
+       metal-only change
+     - open: the rebuilt base is in progress
+   * - R12-4
+     - The rebuilt 115 MHz revision could come out below zero with fill
+       after three attempts, and the plan let the release go on and still
+       replace 1.1, which passed everything.
+     - medium
+     - Release 1.2 replaces 1.1 for tape-out only when it passes all that
+       1.1 passed. Otherwise it is released as not signed off, each miss
+       stands in ``signoff/pending``, and 1.1 stays the tape-out release.
+     - the release record and the README
+     - open: release 1.2 has not been run
+   * - R12-5
+     - The next job rebuilds the base with make and applies its change to
+       that rebuild, so its base-layer check compares against the rebuild,
+       not the masks. A cell that drifts between builds passes it, and no
+       whole run has been made since the global-route stage went to one
+       thread.
+     - medium
+     - A digest of each revision's base (every instance's master, place and
+       orientation, and the device layers of the filled GDS) goes into the
+       release record and the integration notes, and must be equal in the
+       recording and release runs.
+     - the two runs' digests (``make check-base-digest``)
+     - open: no digest recorded yet

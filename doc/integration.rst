@@ -121,18 +121,19 @@ that layer.
 Scan and test
 -------------
 
-Every flop of the block is an ``sg13g2_sdfrbp`` on one of nine chains,
-stitched in placement order.
+Every flop of the block, the 103 spare flops included, is an ``sg13g2_sdfrbp``
+on one of nine chains, stitched in placement order.
 
 ====== =========== ======= ===============================
 Chain  Clock       Flops   Ports
 ====== =========== ======= ===============================
-0 to 7 ``clk``     948 or  ``scan_in[0..7]``,
-                   949     ``scan_out[0..7]``
+0 to 7 ``clk``     961 or  ``scan_in[0..7]``,
+                   962     ``scan_out[0..7]``
 8      ``reg_clk`` 85      ``scan_in[8]``, ``scan_out[8]``
 ====== =========== ======= ===============================
 
-Chains 2, 5 and 7 have 949 flops, and the nine hold 7,672 in all.
+Chains 3 and 7 have 962 flops, and the nine hold 7,775 in all, of which 103
+are spares (see "Spare cells" below).
 ``scan_en`` selects the scan inputs and is also the test enable of every
 clock gate. ``test_mode`` bypasses both reset synchronizers. In functional
 use both must be tied low, and the functional SDC holds them there. For
@@ -196,6 +197,46 @@ scripts leave out. GatPoly has no mark, because GFil.i allows GatPoly:nofill
 of at most 400 x 400 um, so the top level's fill must keep GatPoly out of the
 block's outline by its own exclusion. The block has no GatPoly fill, and its
 GatPoly density is 20.6% against the 15% minimum.
+
+Spare cells
+-----------
+
+The block carries 103 groups of spare cells for fixes after its base masks
+are made. Each group is a box of three rows by 20.64 um and holds the same
+19 cells: a scan flop with reset (``sg13g2_sdfrbpq_1``), two NAND2, two NOR2,
+two inverters, a 2:1 multiplexer, an XOR2, an AOI21, an OAI21, a
+``sg13g2_buf_4``, an antenna diode (``sg13g2_antennanp``), a delay cell
+(``sg13g2_dlygate4sd3_1``), a tie-high and four tie-lows. Every standard cell
+of the block lies within 150 um of a cell of each kind. The groups' lower-left
+corners are in ``flow/spare_groups.txt``, and each revision's views list every
+spare with its master, place and orientation (``pahrump_warp_spares.txt``).
+Instance names are ``spare_g<group>_<cell>_<index>``, for example
+``spare_g042_nand2_1_1``.
+
+The spare gates' inputs are tied low through their group's tie-lows, and the
+flop's reset is tied high. Their outputs are open. The flop is a working member
+of a scan chain on the ungated core clock, and its output goes only to the next
+scan input, through buffers and delay cells where hold repair put them.
+
+A metal-only change uses a spare like this:
+
+#. Pick the nearest spare of the kind needed (``make check-spares`` lists the
+   groups and their distances).
+#. Cut the wire from the tie cell to each input that the change uses, and route
+   the new nets on Metal1 to Metal5. The tie cell and its other loads stay.
+#. For a spare flop, connect ``D`` (and ``RESET_B`` if it needs the reset).
+   Its clock, scan enable and scan hop stay as they are, so the chains and the
+   clock tree do not change.
+#. Mend an antenna miss on a new net with the group's spare diode or by moving
+   the long run to a higher layer, and a hold miss with the spare delay cells.
+   The flow's own repairs would add cells in Activ and cannot be used.
+#. Keep the fill rules: take out the fill that the new wires cross, and keep
+   the clearances of the fill step, 2 um from clock wires and 0.5 um from other
+   wires (:doc:`../runs/fill`).
+
+The top level must keep every spare cell, its tie cells and their nets as they
+are: no removal, resizing or buffering, and no optimization across the block's
+boundary that would sweep them as unused logic.
 
 Hand-off views
 --------------

@@ -476,6 +476,111 @@ read again so that the port budgets count from the registers' mean clock
 arrival, and setup is repaired with 0.4 ns of margin, the step from 110 to
 115 MHz, and hold with 50 ps at the fast corner.
 
+Spare cells
+-----------
+
+The base layers (Activ, GatPoly, the implants and Cont) are the expensive masks,
+so the layout carries spare cells that a late fix can wire up in metal alone.
+They are placed at the floorplan as fixed instances, before global placement,
+so that placement, scan and the clock tree see them and no build moves them.
+
+Mix
+~~~
+
+The mix follows the changes that this block can expect after its base masks
+are made, and every group holds the same cells:
+
+=========================================== =========================================
+Late change                                 Spare cells it uses
+=========================================== =========================================
+sticky status bit on the register port      flop with reset, NOR or OR-AND (AOI)
+new field or bit on the register port       flop with reset, 2:1 multiplexer
+inverted or extra condition                 inverter, NAND, NOR, AOI, OAI
+changed multiplexer select                  2:1 multiplexer, inverter
+counter or comparator bit                   XOR, NAND, flop with reset
+one more register stage                     flop with reset, buffer
+new net up to 150 um long                   buffer (``sg13g2_buf_4``), antenna diode
+hold miss on a new path                     delay cell (``sg13g2_dlygate4sd3_1``)
+=========================================== =========================================
+
+A metal-only change cannot add a cell, so the repair cells that the flow
+would use, a new antenna diode or a new hold buffer, are not available. That
+is why each group carries a diode and a delay cell of its own.
+
+One group fills a box of three rows by 20.64 um (43 sites) and holds 226.8 um2
+of cells:
+
+===== ==============================================================================
+Row   Cells, west to east
+===== ==============================================================================
+1     ``sg13g2_sdfrbpq_1`` (scan flop with reset), ``sg13g2_tiehi``
+2     2 x ``sg13g2_nand2_1``, 2 x ``sg13g2_nor2_1``, 2 x ``sg13g2_inv_1``,
+      ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_antennanp``
+3     ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4``,
+      ``sg13g2_dlygate4sd3_1``, 4 x ``sg13g2_tielo``
+===== ==============================================================================
+
+We keep one flop a group. Two would have put the spares above 3% of the cell
+area at the group count that the reach rule below needs, and a field of
+several bits can take the flops of the neighbouring groups, since most of the
+core lies within 150 um of two or more groups.
+
+Places
+~~~~~~
+
+Every standard cell must lie within 150 um (Manhattan) of a cell of each kind.
+A group's cells lie within 13 um of its centre, so its centre must reach every
+row within 137 um. ``flow/spare_plan.py`` starts from a diamond lattice of
+136 um pitch over the core, moves each point to the nearest free place and
+adds groups where the SRAMs and their keep-outs leave rows uncovered, chiefly
+in the narrow strips between and beside the SRAMs and in the pockets at the
+code stores and the row buffer. A group never sits on the eight rows at an
+SRAM's pin edge, which hold its capture registers. The result, 103 groups, is
+committed as ``flow/spare_groups.txt`` and read by the floorplan
+(``make spare-plan`` writes it again). It covers the cache band, the strips
+between the banks, the register port's logic on the west edge of the south
+band and the decoder and evaluator band.
+
+Ties, scan and repairs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied through a tie cell of its own group: the flop's
+reset to the tie-high, everything else low, at most seven loads a tie. A fix
+then only cuts the tie's wire. Outputs are left unconnected. The gates, ties
+and tie nets are do-not-touch from the power grid stage on, so no repair sizes,
+buffers or moves them.
+
+The spare flops are full members of the scan chains and sinks of the ungated
+core clock, so giving one a function changes neither a chain nor a clock net.
+Each is stitched just after the nearest ungated flop of its strip whose
+successor is ungated too, so that its scan hop does not cross the skew between
+the gated and ungated branches. A flop is not do-not-touch, because the tree
+builder must reach its clock pin and a do-not-touch load pin stops
+``repair_design`` from buffering the net into the spare's scan input. Timing
+repair may size a spare flop up for its shift path, so the placement, tree and
+global-route stages put it back to its planned master before legalisation and
+log the count. Hold repair may put delay cells on its scan hop, as on any
+shift path, and ``make check-spares`` lists those cells.
+
+Cost
+~~~~
+
+=================================== ====================================
+Figure                              Value
+=================================== ====================================
+groups                              103
+spare cells (ties included)         1,957
+area                                23,360 um2, 2.56% of the scan netlist
+starting utilization                55.91% without spares, 56.63% with
+scan chain length on ``clk``        961 or 962 flops, 13 more than before
+clock sinks on ``clk``              103 more (7,690 flops in total)
+=================================== ====================================
+
+The spare flops add about 1.3 pF of clock pin and leaf wire to the ungated
+tree and about 13 leaf buffers. At 110 MHz and 1.2 V that is roughly 0.5 mW of
+clock power, or 1.5% of the block's 34.5 mW on the workload. The gates draw
+only leakage, since their inputs are tied.
+
 Sizes and margins
 -----------------
 

@@ -2,8 +2,8 @@
 """Record of one ECO round from the snapshots and extracted figures before and after it.
 
 Fails when the round touched more than the allowed share of the start database's placed
-instances, changed the wire of any clock net, or left a net on a moved or resized cell with
-its old wire.
+instances, changed the wire of any clock net or any spare cell, or left a net on a moved or
+resized cell with its old wire.
 """
 
 import argparse
@@ -11,6 +11,7 @@ import sys
 from pathlib import Path
 
 FILL_PREFIX = "sg13g2_fill_"
+SPARE_PREFIX = "spare_g"
 VIEWS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 ROWS = [
     ("setup WNS, ns", "setup_wns", "slow"),
@@ -94,6 +95,9 @@ def main():
             resized.append(name)
         if (end_x, end_y, end_orient) != (x, y, orient):
             moved.append(name)
+    spares = sorted(name for name in start_cells if name.startswith(SPARE_PREFIX))
+    spares_changed = sorted(set(spares) & (set(removed) | set(resized) | set(moved)))
+    spares_added = [name for name in added if name.startswith(SPARE_PREFIX)]
     touched = len(added) + len(removed) + len(resized) + len(moved)
     touched_pct = 100.0 * touched / placed
     changed_cells = set(added) | set(resized) | set(moved)
@@ -146,6 +150,8 @@ def main():
         failures.append(f"{len(unrouted)} nets have no wire, first {', '.join(unrouted[:5])}")
     if args.drc:
         failures.append(f"{args.drc} routing violations left")
+    if spares_changed or spares_added:
+        failures.append(f"{len(spares_changed) + len(spares_added)} spare cells changed, first {', '.join((spares_changed + spares_added)[:5])}")
 
     lines = [f"ECO round {args.label} at {args.period} ns from {args.start_odb}", ""]
     lines += ["Instances (fill aside)", ""]
@@ -154,7 +160,8 @@ def main():
               f"  {'removed':<28}{len(removed):>8}",
               f"  {'resized':<28}{len(resized):>8}",
               f"  {'moved':<28}{len(moved):>8}",
-              f"  {'touched':<28}{touched:>8}   {touched_pct:.2f}% (at most {args.limit:g}%)", ""]
+              f"  {'touched':<28}{touched:>8}   {touched_pct:.2f}% (at most {args.limit:g}%)",
+              f"  {'spare cells':<28}{len(spares):>8}   {len(spares_changed) + len(spares_added)} changed", ""]
     lines += ["Nets", ""]
     lines += [f"  {'rerouted':<28}{len(rerouted):>8}",
               f"  {'  with changed pins or cells':<28}{len(rerouted) - len(collateral):>8}",

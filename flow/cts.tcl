@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage $build_dir/place.odb
 set_signoff_rc
 set block [ord::get_db_block]
@@ -637,6 +638,7 @@ report_clock_skew -setup -digits 3
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+restore_spare_flops
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/cts_check.rpt
 global_connect

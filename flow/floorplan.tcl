@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage $build_dir/synth.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -61,7 +62,6 @@ dict for {kind count} $counts {
 }
 puts $report [format "%-12s %12.1f um2" cell_area $cell_area]
 puts $report [format "%-12s %12.1f um2" macro_area $macro_area]
-close $report
 
 # Outline
 # The outline is fixed at RTL freeze (die 2,118.72 x 1,644.30 um). The core is a whole number of
@@ -71,7 +71,20 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {4288 * $site_width}]
 set core_height [expr {419 * $row_height}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+# Spare groups count towards the starting utilization, and must stay within 1% to 3% of the
+# standard cells' area.
+set spare_groups [read_spare_groups $::env(FLOW_DIR)/spare_groups.txt]
+set spare_total [expr {[llength $spare_groups] * [spare_area]}]
+set spare_share [expr {$spare_total / $cell_area}]
+set utilization_base [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {($cell_area + $spare_total + $macro_area) / ($core_width * $core_height)}]
+puts $report [format "%-12s %8d groups, %.1f um2, %.2f%% of the cells" spares [llength $spare_groups] $spare_total [expr {100.0 * $spare_share}]]
+puts $report [format "%-12s %.2f%% without spares, %.2f%% with them" utilization [expr {100.0 * $utilization_base}] [expr {100.0 * $utilization}]]
+close $report
+if {$spare_share < 0.01 || $spare_share > 0.03} {
+    error [format "floorplan: the spare cells are %.2f%% of the standard cells' area" [expr {100.0 * $spare_share}]]
+}
 if {$utilization < 0.55 || $utilization > 0.57} {
     error [format "floorplan: starting utilization %.1f%% lies outside 55%% to 57%%" [expr {100.0 * $utilization}]]
 }
@@ -86,9 +99,8 @@ set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%% (%.2f%% without spares)" \
+    $cell_area $spare_total $macro_area $core_width $core_height [expr {100.0 * $utilization}] [expr {100.0 * $utilization_base}]]
 
 # Routing tracks
 # The kit's own tracks miss the cell grid. Tracks at the site width and a ninth of a row
@@ -170,6 +182,15 @@ if {$rowbuf_x < $core_x0 + 2 * $code_width + $code_gap + $code_gap} {
 # and no narrow channel between neighbouring SRAMs fills with logic.
 set macro_halo 20.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Spare groups
+# Their places come from spare_groups.txt (make spare-plan), which keeps every row within
+# 150 um of a cell of each kind and off the SRAMs' capture-register rows.
+foreach group $spare_groups {
+    lassign $group number x y
+    place_spare_group [create_spare_group $number] $x $y
+}
+puts "floorplan: [llength $spare_groups] spare groups placed"
 
 # Pins
 # AXI read master through the gap between banks 0 and 1, the stream at the cache band on the east,

@@ -23,7 +23,7 @@ ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad fill-image clean-flow
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad fill-image spare-plan clean-flow
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -54,9 +54,10 @@ $(STAMPS)/synth: FORCE
 # so a change that synthesis drops (an assertion, a comment) does not start the layout again.
 $(STAMPS)/floorplan: $(FLOW_BUILD)/synth.odb FORCE
 	@sed '/^ *(\*.*\*) *$$/d' $(FLOW_BUILD)/1_synth.v | sha1sum > $(FLOW_BUILD)/1_synth.sha
-	$(call stamp,$@,,$(FLOW_BUILD)/1_synth.sha $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/rc.tcl $(FLOW_SDC))
+	$(call stamp,$@,,$(FLOW_BUILD)/1_synth.sha $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl \
+	    $(FLOW_DIR)/spare_groups.txt $(FLOW_DIR)/load.tcl $(FLOW_DIR)/rc.tcl $(FLOW_SDC))
 $(STAMPS)/pdn: $(STAMPS)/floorplan FORCE
-	$(call stamp,$@,,$< $(FLOW_DIR)/pdn.tcl)
+	$(call stamp,$@,,$< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/spares.tcl)
 $(STAMPS)/place: $(STAMPS)/pdn FORCE
 	$(call stamp,$@,$(PLACE_DENSITY),$< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/layout_image.py)
 $(STAMPS)/cts: $(STAMPS)/place FORCE
@@ -81,6 +82,13 @@ $(FLOW_BUILD)/synth.odb: $(STAMPS)/synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Places of the spare groups, from a floorplan's rows and SRAMs (the spares already in it are
+# ignored). The result is committed as flow/spare_groups.txt.
+SPARE_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.odb
+spare-plan:
+	SPARE_FLOORPLAN=$(SPARE_FLOORPLAN) SPARE_PLAN=$(FLOW_DIR)/spare_groups.txt \
+	    openroad -python -exit $(FLOW_DIR)/spare_plan.py
 
 # Own stages
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan | $(FLOW_BUILD)/synth.odb

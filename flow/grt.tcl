@@ -1,6 +1,7 @@
 # Global routing: layer budgets, antenna repair, timing repair on routed parasitics, fill
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/spares.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/cts.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -44,6 +45,7 @@ repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+restore_spare_flops
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
 

@@ -1,6 +1,7 @@
 # Power grid: Metal1 rails, Metal5 and TopMetal1 mesh and ring, Metal5 straps over the SRAMs
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage $build_dir/floorplan.odb
 
 # Supply connections
@@ -10,6 +11,7 @@ add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$}
 add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$}
 global_connect
+hold_spares
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage $build_dir/pdn.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -113,6 +114,7 @@ repair_design -match_cell_footprint
 # The tag-check and fill paths of the cache cross the cache band; sizing and buffering them
 # here keeps the placed slack near the period, and the tree stage repairs the rest.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+restore_spare_flops
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/place_check.rpt
 global_connect

@@ -100,6 +100,63 @@ proc clock_root {iterm} {
     return ""
 }
 
+# A flop is gated when a clock gate lies between its clock pin and the port.
+proc clock_gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set cell [$driver getInst]
+        if {[string match "sg13g2_*lgcp*" [[$cell getMaster] getName]]} {
+            return 1
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return 0
+}
+
+# Spare flops sit on the ungated clock. Each goes into its strip's chain just after the nearest
+# ungated flop whose successor is ungated too, so that its hop into the next scan input does not
+# cross the skew between gated and ungated branches. A strip without such a pair keeps the
+# spare where the location order put it.
+proc stitch_spares {chain} {
+    set spares [lmap entry $chain {expr {[string match "spare_g*" [[lindex $entry 0] getName]] ? $entry : [continue]}}]
+    set chain [lmap entry $chain {expr {[string match "spare_g*" [[lindex $entry 0] getName]] ? [continue] : $entry}}]
+    set free [lmap entry $chain {clock_gated [[lindex $entry 0] findITerm CLK]}]
+    foreach spare $spares {
+        lassign $spare inst x y
+        set best -1
+        set best_distance 0
+        for {set index 0} {$index < [llength $chain]} {incr index} {
+            if {[lindex $free $index] != 0 || [string match "spare_g*" [[lindex $chain $index 0] getName]]} {
+                continue
+            }
+            if {$index + 1 < [llength $chain] && [lindex $free [expr {$index + 1}]] != 0} {
+                continue
+            }
+            set distance [expr {abs([lindex $chain $index 1] - $x) + abs([lindex $chain $index 2] - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} {
+            set best [expr {[llength $chain] - 1}]
+            puts "scan: [$inst getName] has no pair of ungated flops in its strip"
+        }
+        set chain [linsert $chain [expr {$best + 1}] $spare]
+        set free [linsert $free [expr {$best + 1}] 0]
+    }
+    return $chain
+}
+
 proc flop_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -206,7 +263,7 @@ proc scan_stitch_chains {} {
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set first [expr {$chain * $count / $core_chains}]
         set last [expr {($chain + 1) * $count / $core_chains - 1}]
-        set ordered [fix_chain_end [order_strip [lrange $by_x $first $last]]]
+        set ordered [fix_chain_end [stitch_spares [order_strip [lrange $by_x $first $last]]]]
         stitch_chain $block $ordered $chain
         puts "scan: chain $chain on clk, [llength $ordered] flops"
     }

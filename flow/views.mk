@@ -38,7 +38,7 @@ VIEW_MODES = func shift
 func_SDC = $(FLOW_SDC)
 shift_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 
-VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v) \
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _spares.txt) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
@@ -51,7 +51,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(FINAL_ODB) $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_spares.txt &: $(FINAL_ODB) $(FLOW_DIR)/views.tcl
 	@mkdir -p $(VIEWS_BUILD)
 	VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER= VIEWS_MODE= \
 	    $(OPENROAD) -log $(VIEWS_BUILD)/views.log $(FLOW_DIR)/views.tcl

@@ -69,7 +69,25 @@ if {$corner eq ""} {
         }
     }
     write_verilog -remove_cells $physical_only $views/$design.v
-    puts "views: wrote $design.lef and $design.v in $views"
+
+    # Spare cells, for the top level to keep and for metal-only changes
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+            set box [$inst getBBox]
+            lappend spares [format "%s %-26s %-22s %9.2f %9.2f %s %s" $group [$inst getName] [[$inst getMaster] getName] \
+                [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    if {![llength $spares]} {
+        error "views: the database holds no spare cells"
+    }
+    set channel [open $views/${design}_spares.txt w]
+    puts $channel "# group instance master x_um y_um orientation status (lower-left corners)"
+    puts $channel [join [lsort -dictionary $spares] \n]
+    close $channel
+    puts "views: wrote $design.lef, $design.v and ${design}_spares.txt ([llength $spares] spare cells) in $views"
     exit
 }
 

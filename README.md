@@ -96,7 +96,7 @@ Closed:
 * Hand-off views of both revisions (`make views`, `make views REVISION=115`) and the own
   checks (`make own-checks`: scan shift on both final netlists, four-state, start states,
   utilization, clock latency and skew, frozen layout), each seen failing on its bad input.
-* Release 1.0: `make signoff` from a clean checkout of f54fc18 (release-1), tag `v1.0`.
+* Release 1.0: `make signoff` from a clean checkout of commit f54fc18 (release-1).
 * Fill and density: `flow/fill.py` fills Activ, Metal1 to Metal5 and TopMetal1 in the GDS step
   that both revisions share, from the kit's filler rules, and keeps 2 um from clock wires and
   slow-path wires (0.5 um from other wires); every database, LEF, netlist and SPEF stays
@@ -121,6 +121,12 @@ Closed:
   [runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
 
 Open (`signoff/pending` is empty; these are the project's own):
+
+* Release 1.2, a new base of both revisions with 103 groups of spare cells for metal-only changes
+  (`flow/spares.tcl`, `flow/spare_groups.txt`, [doc/spec.rst](doc/spec.rst), Spare cells), is
+  being built. The spare check (`make check-spares`), the base digest (`make base-digest`) and the
+  clock-skew report (`make report-skew-sources`) are in `make own-checks`; the figures of this
+  README are still those of release 1.1 until the new base is signed off.
 
 * The estimate at global route against extraction on the current flow (corr-3, route-6):
   0.074 ns optimistic at the worst setup slack, but more than the 0.1 ns asked for on 3 of the
@@ -174,7 +180,7 @@ databases again, but no whole `make signoff` was run on that commit.
 
 ### Release 1.0
 
-Release 1.0 is commit f54fc18, tagged `v1.0`. Run release-1 (`make signoff` on a fresh clone of
+Release 1.0 is commit f54fc18. Run release-1 (`make signoff` on a fresh clone of
 it with an empty build folder, 158 minutes) built both revisions, the decoder-loop report and
 the views of both, and ran the whole sign-off of each and the own checks:
 
