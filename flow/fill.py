@@ -118,6 +118,11 @@ DATA_KEEPOUT = float(globals().get("data_keepout", "0.5"))
 CLOCK_KEEPOUT = float(globals().get("clock_keepout", "2.0"))
 ADJACENT_KEEPOUT = float(globals().get("adjacent_keepout", "1.0"))
 DATA_ADJACENT_KEEPOUT = float(globals().get("data_adjacent_keepout", "1.0"))
+# Slow-path wires on Metal4 and Metal5 run longest beside fill, so fill keeps further from them
+# there, on their own layer and on the layers above and below.
+UPPER_DATA_KEEPOUT = float(globals().get("upper_data_keepout", "6.0"))
+UPPER_DATA_ADJACENT_KEEPOUT = float(globals().get("upper_data_adjacent_keepout", "3.0"))
+UPPER = ("Metal4", "Metal5")
 MIN_WIDTH = 1.0
 ONLY = globals().get("only", "").split(",") if globals().get("only") else None
 ACTIVE = "Activ" in ONLY if ONLY else True
@@ -127,12 +132,13 @@ for position, (name, layer, size, spacing) in enumerate(METALS):
     if ONLY and name not in ONLY:
         continue
     blocked = grown(source(layer, 0) + source(layer, 2), DATA_KEEPOUT)
-    blocked += grown(guard["data"].get(name, empty), CLOCK_KEEPOUT)
+    blocked += grown(guard["data"].get(name, empty), UPPER_DATA_KEEPOUT if name in UPPER else CLOCK_KEEPOUT)
     blocked += grown(guard["clock"].get(name, empty), CLOCK_KEEPOUT)
     for neighbour in METALS[max(position - 1, 0):position + 2]:
         if neighbour[0] != name:
             blocked += grown(guard["clock"].get(neighbour[0], empty), ADJACENT_KEEPOUT)
-            blocked += grown(guard["data"].get(neighbour[0], empty), DATA_ADJACENT_KEEPOUT)
+            adjacent = UPPER_DATA_ADJACENT_KEEPOUT if neighbour[0] in UPPER else DATA_ADJACENT_KEEPOUT
+            blocked += grown(guard["data"].get(neighbour[0], empty), adjacent)
     blocked += grown(trans, 1.0) + source(layer, 23) + source(layer, 24) + nofill
     if layer != 67:
         blocked += grown(macros, 1.0)

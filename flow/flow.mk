@@ -119,8 +119,8 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route_eco.odb $(STAMPS)/final
 # The layer file names its LEFs relative to the DEF's folder, so it is made beside the DEF.
 # Fill goes into the GDS alone, so every database, the 115 MHz round's start included, stays
 # unfilled.
-# Data nets on paths with less than FILL_SLACK ns at the 115 MHz period keep the clock nets' wider
-# distance from fill, in both revisions.
+# Data nets with less than FILL_SLACK ns at the 115 MHz period keep a wider distance from fill
+# (2 um, and 6 um on Metal4 and Metal5), in both revisions.
 FILL_PERIOD ?= 8.6957
 FILL_SLACK ?= 0.5
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(STAMPS)/gds
