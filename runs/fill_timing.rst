@@ -135,3 +135,12 @@ to the picosecond. Runs ft-4 and ft-5 repeated the bound on that build folder wi
 ``report.json`` beside it: the base extraction's setup and hold lie within 0.002 ns of
 signoff-14 and signoff-15 in every mode and corner (a second check that the bound's extraction
 is sign-off's).
+
+On the base with spare cells
+----------------------------
+
+Release 1.2's new 115 MHz round left +0.025 ns, and the fill of release 1.1 took it to
+-0.015 ns (ft-7). The fill now keeps every data net under 0.5 ns of slack at 115 MHz, not only
+each endpoint's worst path, and keeps Metal4 and Metal5 fill 6 um from them (3 um on the layers
+above and below), which gives +0.004 ns (ft-11). The trials and the cause are in
+:doc:`release_3`.

@@ -70,6 +70,22 @@ signoff-14 952f72b sign-off  +0.176 ns 0.000 ns  +0.032 ns 0        0   1,097,40
 signoff-15 952f72b sign-off  +0.062 ns 0.000 ns  +0.031 ns 0        0   1,097,500 :doc:`release_2`
 ft-4       952f72b fill time +0.119 ns 0.000 ns  +0.024 ns n/a      n/a n/a       :doc:`release_2`
 ft-5       952f72b fill time +0.021 ns 0.000 ns  +0.025 ns n/a      n/a n/a       :doc:`release_2`
+place-6    6584bab placement +0.040 ns 0.000 ns  -0.409 ns not run  n/a 935,539   :doc:`release_3`
+cts-5      6584bab tree      +0.400 ns 0.000 ns  +0.049 ns not run  n/a n/a       :doc:`release_3`
+grt-6      6584bab gl. route -0.024 ns -0.024 ns -0.019 ns 0        n/a n/a       :doc:`release_3`
+route-7    6584bab det.route n/a       n/a       n/a       0        0   n/a       :doc:`release_3`
+closure-4  6584bab ECO       +0.151 ns 0.000 ns  +0.030 ns 0        0   n/a       :doc:`release_3`
+eco115-3   6584bab ECO 115   +0.025 ns 0.000 ns  +0.030 ns 0        0   n/a       :doc:`release_3`
+record-3   6584bab release   +0.151 ns 0.000 ns  +0.030 ns 0        0   1,131,010 :doc:`release_3`
+signoff-16 6584bab sign-off  +0.151 ns 0.000 ns  +0.030 ns 0        0   1,131,010 :doc:`release_3`
+signoff-17 6584bab sign-off  +0.025 ns 0.000 ns  +0.030 ns 0        0   1,131,070 :doc:`release_3`
+ft-6       6584bab fill time +0.077 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
+ft-7       6584bab fill time -0.015 ns -0.028 ns +0.029 ns n/a      n/a n/a       :doc:`release_3`
+ft-8       f08017c fill time -0.003 ns -0.004 ns +0.029 ns n/a      n/a n/a       :doc:`release_3`
+ft-9       f08017c fill time -0.001 ns -0.001 ns +0.029 ns n/a      n/a n/a       :doc:`release_3`
+ft-10      f08017c fill time +0.002 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
+ft-11      f08017c fill time +0.004 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
+ft-12      f08017c fill time +0.117 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -123,6 +139,14 @@ whole repair part on one thread, whose two results were byte-identical, and its 
 signoff`` from a clean checkout of 952f72b, the release 1.1, with the whole sign-off runs
 signoff-14 (110 MHz) and signoff-15 (115 MHz) on the filled GDS; its figures are the 110 MHz
 ones. Runs ft-4 and ft-5 repeated its timing bound with fill with sign-off's figures beside it.
+
+Runs place-6 to ft-7 are the stages and parts of record-3, ``make signoff
+SIGNOFF_RECORD=--record`` on the base with spare cells, whose sign-off runs signoff-16 and
+signoff-17 wrote ``runs/signoff.csv``; its figures are the 110 MHz ones, and its target failed on
+the 115 MHz bound with fill (ft-7) and on the spare check. Runs ft-8 to ft-11 are the 115 MHz
+revision of record-3 refilled with wider keep-outs, and ft-12 its 110 MHz revision with the rule
+taken (:doc:`release_3`); their fill script is that of f08017c with its keep-outs given on the
+command line.
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)
