@@ -240,6 +240,28 @@ The top level must keep every spare cell, its tie cells and their nets as they
 are: no removal, resizing or buffering, and no optimization across the block's
 boundary that would sweep them as unused logic.
 
+Base digest
+~~~~~~~~~~~
+
+A metal-only change must leave the base masks as they are. Each revision's base is therefore
+given as a digest (``scripts/base_digest.py``): a SHA-256 over every instance's name, master,
+place and orientation in the final database, and one over each base layer of the filled GDS
+(Activ, GatPoly, Cont, the implants and wells, and the recognition layers, every datatype that
+the GDS holds). The metal, via and passivation layers are left out, since a metal-only change
+may alter all of them. The recorded digests are in ``runs/base_digest_110.txt`` and
+``runs/base_digest_115.txt``:
+
+======== ========= ==================================================================
+Revision Instances Base digest
+======== ========= ==================================================================
+110 MHz  185,139   ``a579e4c6553f1a47310c3918d65a1dae78037f5b60d9720cba3365fb83d63a0c``
+115 MHz  185,138   ``93554250bed9de803af9b5ebcc724b70ff160276726768dd6f6e7201bb9afd1d``
+======== ========= ==================================================================
+
+``make base-digest check-base-digest`` (with ``REVISION=115`` for the faster revision) digests a
+build and compares it with the record line by line, naming each instance list or layer that
+differs. A change that is meant to be metal-only must pass this check against the record.
+
 Hand-off views
 --------------
 

@@ -23,7 +23,7 @@ ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad fill-image spare-plan clean-flow
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-bad fill-image spare-image spare-plan clean-flow
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -155,6 +155,12 @@ fill-image:
 	klayout -b -r $(FLOW_DIR)/fill_image.py -rd gds=$(FLOW_BUILD)/6_final.gds \
 	    -rd guard=$(FLOW_BUILD)/fill/guard.txt -rd layer=$(FILL_IMAGE_LAYER) \
 	    -rd window="$(FILL_IMAGE_WINDOW)" -rd png=$(FLOW_BUILD)/filled_$(FILL_IMAGE_LAYER).png
+
+# Picture of the spare-cell groups over the final 110 MHz layout
+spare-image:
+	klayout -b -r $(FLOW_DIR)/spare_image.py -rd layout_def=$(FLOW_BUILD)/6_final.def \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	    -rd groups=$(FLOW_DIR)/spare_groups.txt -rd png=$(FLOW_BUILD)/spares.png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.odb
