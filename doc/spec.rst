@@ -559,7 +559,9 @@ builder must reach its clock pin and a do-not-touch load pin stops
 ``repair_design`` from buffering the net into the spare's scan input. Timing
 repair may size a spare flop up for its shift path, so the placement, tree and
 global-route stages put it back to its planned master before legalisation and
-log the count. Hold repair may put delay cells on its scan hop, as on any
+log the count. A resize that the repair tries and takes back itself leaves the
+flop placed rather than fixed, so the same step fixes every spare flop again
+(two flops in record-3's global route). Hold repair may put delay cells on its scan hop, as on any
 shift path, and ``make check-spares`` lists those cells.
 
 Cost
@@ -578,7 +580,9 @@ clock sinks on ``clk``              103 more (7,690 flops in total)
 
 The spare flops add about 1.3 pF of clock pin and leaf wire to the ungated
 tree and about 13 leaf buffers. At 110 MHz and 1.2 V that is roughly 0.5 mW of
-clock power, or 1.5% of the block's 34.5 mW on the workload. The gates draw
+clock power, or 1.5% of release 1.1's 34.5 mW on the workload. The base with
+spares reads 37.8 mW (signoff-16); the rest of the rise follows its larger
+hold repair and was not broken down. The gates draw
 only leakage, since their inputs are tied.
 
 Sizes and margins
