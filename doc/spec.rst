@@ -559,9 +559,10 @@ builder must reach its clock pin and a do-not-touch load pin stops
 ``repair_design`` from buffering the net into the spare's scan input. Timing
 repair may size a spare flop up for its shift path, so the placement, tree and
 global-route stages put it back to its planned master before legalisation and
-log the count. A resize that the repair tries and takes back itself leaves the
-flop placed rather than fixed, so the same step fixes every spare flop again
-(two flops in record-3's global route). Hold repair may put delay cells on its scan hop, as on any
+log the count. The antenna repair sets every cell on a net that it repairs
+to placed once its diodes are in, whatever the cell was before, so the
+global-route and route stages and each ECO round fix the spares again after it
+(two spare flops in record-3's global route). Hold repair may put delay cells on its scan hop, as on any
 shift path, and ``make check-spares`` lists those cells.
 
 Cost

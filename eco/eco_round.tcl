@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/spares.tcl
 set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/eco_wires.tcl
 set ::clock_tree_built 1
@@ -356,6 +357,7 @@ while {[set violations [check_antennas -report_file $work/antennas.rpt]] && $rou
         }
     }
     repair_antennas -ratio_margin 30
+    fix_spares
     foreach net $shielded {
         $net clearSpecial
     }

@@ -52,6 +52,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 # Antennas
 # Diodes go in before fill, so the fill takes the rest of each row.
 repair_antennas -ratio_margin 30 -iterations 5
+fix_spares
 check_antennas -report_file $build_dir/reports/grt_antennas.rpt
 set_thread_count $::env(THREADS)
 

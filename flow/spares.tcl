@@ -176,25 +176,29 @@ proc is_spare {inst} {
 # The spare flops stay free, since a dont_touch load pin stops repair_design from buffering its
 # net (RSZ-3006 on the net into a spare's scan input). Timing repair may size one up for its
 # shift path, so each stage puts it back to its planned master before legalisation. The shift
-# mode's 40 ns period leaves that path ample margin. A resize that timing repair tries and takes
-# back leaves the flop PLACED, where legalisation could move it, so it is fixed again too.
+# mode's 40 ns period leaves that path ample margin.
 proc restore_spare_flops {} {
     set planned [[ord::get_db] findMaster [lindex $::spare_rows 0 0]]
     set restored {}
-    set refixed {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_spare $inst] || ![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
-            continue
-        }
-        if {[$inst getMaster] ne $planned} {
+        if {[is_spare $inst] && [string match "sg13g2_sdf*" [[$inst getMaster] getName]]
+            && [$inst getMaster] ne $planned} {
             lappend restored "[$inst getName] ([[$inst getMaster] getName])"
             $inst swapMaster $planned
         }
-        if {[$inst getPlacementStatus] ne "FIRM"} {
+    }
+    puts "spares: [llength $restored] spare flops back to [$planned getName] [join $restored]"
+}
+
+# repair_antennas sets the cells on each net that it repairs FIRM while it places the diodes, then
+# PLACED, whatever they were before. A spare flop on such a net is fixed again after it.
+proc fix_spares {} {
+    set refixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_spare $inst] && [$inst getPlacementStatus] ne "FIRM"} {
             lappend refixed "[$inst getName] ([$inst getPlacementStatus])"
             $inst setPlacementStatus FIRM
         }
     }
-    puts "spares: [llength $restored] spare flops back to [$planned getName] [join $restored]"
-    puts "spares: [llength $refixed] spare flops fixed again [join $refixed]"
+    puts "spares: [llength $refixed] spare cells fixed again after the antenna repair [join $refixed]"
 }
