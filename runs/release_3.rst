@@ -5,8 +5,8 @@ Release 1.2 rebuilds both revisions with 103 groups of spare cells placed at the
 (:doc:`../doc/spec`, Spare cells). RTL, macros and their places, pins, outline, power grid and
 the floorplan's blockages are those of release 1.1. Placement, scan, the clock tree, routing and
 both ECO rounds were built again. Two runs made it: record-3, which wrote the new base's sign-off
-figures to ``runs/signoff.csv``, and release-3, ``make signoff`` from a clean checkout of the
-commit that holds them.
+figures to ``runs/signoff.csv``, and release-3, ``make signoff`` from a clean checkout of
+2e59f88, which holds them and the two fixes that record-3 called for.
 
 The recording run (record-3)
 ----------------------------
@@ -73,12 +73,17 @@ The spare check failed on two flops in both revisions::
    FAIL 110 MHz: spare_g099_sdfrbpq_1_0 is PLACED, not FIRM
 
 Reading each stage's database showed both FIRM up to ``cts.odb`` and PLACED from ``grt.odb`` on,
-at their planned places and masters. Their log line reports no restored flop, so the global
-route stage's timing repair resized them and took the resize back itself, which leaves an
-instance PLACED. Detailed placement could then have moved them. Since 6fb6761 the step that puts
-resized spare flops back to their master also fixes every spare flop again before legalisation.
-The instance digest covers master, place and orientation but not the status, so the recorded
-digests stand.
+at their planned places and masters. A first fix (6fb6761) fixed the spare flops again in the
+step that puts resized spare flops back to their master, ahead of the stage's legalisation, but
+its release run logged ``spares: 0 spare flops fixed again`` and its ``grt.odb`` still held both
+flops PLACED, so the change came later in the stage. It is the antenna repair: OpenROAD's
+``repair_antennas`` sets every cell on a net it repairs FIRM while it places the diodes and
+PLACED afterwards, whatever its status was. Both flops have an input on a net that got a diode.
+Since 2e59f88 the global-route and route stages and each ECO round fix every spare cell again
+after the antenna repair (``fix_spares`` in ``flow/spares.tcl``); run on record-3's final
+database it fixed exactly these two flops. The first release run was stopped at detailed
+routing and started again from 2e59f88. The instance digest covers master, place and
+orientation but not the status, so the recorded digests stand.
 
 The 115 MHz revision with fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
