@@ -231,7 +231,8 @@ open until every test or run that covers it has passed.
        file is committed. The release run from a clean checkout of that
        commit then runs without ``--record``.
      - the recording runs and the release run
-     - open: the recording runs are in progress
+     - closed: record-3's sign-off runs (signoff-16, signoff-17) wrote the file at f08017c,
+       and release-3's runs (signoff-18, signoff-19) passed their ``record`` check against it
    * - R12-2
      - The flow repairs shift-mode hold with scan enable free, so a spare
        flop stitched to a gated flop gets a delay cell on its output, and a
@@ -243,7 +244,8 @@ open until every test or run that covers it has passed.
        gates or their tie nets. Spare flops are stitched between ungated
        flops where the strip has them.
      - ``make check-spares`` and both sign-off runs
-     - open: the rebuilt base is in progress
+     - closed: in release-3 the check passes on both revisions and lists 4 buffers or delay
+       cells on the 103 scan hops, and both sign-off runs pass shift-mode hold
    * - R12-3
      - A metal-only change routes new nets up to 150 um to spares. The ECO
        stage mends antenna misses with new diode cells and hold misses with
@@ -255,7 +257,9 @@ open until every test or run that covers it has passed.
        diode or a change of layer and a hold miss by spare delay cells.
      - the spare check's list of kinds, then the base-layer check of the
        metal-only change
-     - open: the rebuilt base is in progress
+     - open: every group holds the diode and the delay cell, and every standard cell lies
+       within 148.3 um of each kind (release-3); no metal-only change has been made yet, so
+       the base-layer check of one has not run
    * - R12-4
      - The rebuilt 115 MHz revision could come out below zero with fill
        after three attempts, and the plan let the release go on and still
@@ -265,7 +269,8 @@ open until every test or run that covers it has passed.
        1.1 passed. Otherwise it is released as not signed off, each miss
        stands in ``signoff/pending``, and 1.1 stays the tape-out release.
      - the release record and the README
-     - open: release 1.2 has not been run
+     - closed: release-3 passed everything that release-2 passed, so release 1.2 replaces
+       1.1 for tape-out
    * - R12-5
      - The next job rebuilds the base with make and applies its change to
        that rebuild, so its base-layer check compares against the rebuild,
@@ -278,4 +283,5 @@ open until every test or run that covers it has passed.
        release record and the integration notes, and must be equal in the
        recording and release runs.
      - the two runs' digests (``make check-base-digest``)
-     - open: no digest recorded yet
+     - closed: release-3's digests of both revisions equal record-3's, committed in
+       ``runs/base_digest_110.txt`` and ``runs/base_digest_115.txt``

@@ -152,3 +152,53 @@ tree latency buffers       54 sg13g2_buf_16, 2,449 um2  the same
 
 The hold cells came 1,133 from the tree stage, 1,612 from global route and 11 from the closure
 round; the 115 MHz round added none. The delay cells beside them are the 103 spares.
+
+The release run (release-3)
+---------------------------
+
+Run release-3 is ``make signoff`` on a fresh clone of 2e59f88 with an empty build folder
+(03:07 to 05:53, 166 minutes), without ``--record``. Both whole sign-off runs passed on the filled GDS, and
+their ``record`` checks passed against the figures that record-3 wrote::
+
+   SIGNOFF PASS pahrump_warp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pahrump_warp_115: 31 passed; not applicable: rebuilt, levels, faults
+
+================================== ============ ==================================================
+Step                               Finished     Result
+================================== ============ ==================================================
+synthesis to placement             03:12        ``place.odb``, its earlier stages and ``cts.odb`` byte-identical to record-3
+global route                       03:33        ``spares: 2 spare cells fixed again after the antenna repair``
+detailed route                     03:58        0 violations
+closure round                      04:13        43 instances, as in record-3
+final stage, 110 MHz filled GDS    04:22        fill with the new keep-outs
+110 MHz density report             04:28        DENSITY PASS, Metal2 35.94%
+115 MHz round, equiv and frozen    04:38        17 instances, 0.02%, no spare changed
+115 MHz filled GDS                 04:47
+decoder loop, views                04:53        decoder loop +0.357 ns at 8.6957 ns, worst tile-cache path +0.025 ns
+115 MHz density report             04:53        DENSITY PASS, Metal2 35.98%
+110 MHz sign-off (signoff-18)      05:00        SIGNOFF PASS, record check 18 of 18
+115 MHz sign-off (signoff-19)      05:27        SIGNOFF PASS, record check 19 of 19
+timing bound with fill             05:35        FILL TIMING PASS on both, with sign-off's column
+own checks                         05:53        all pass (spares, digests, skew sources, EM, scan), each bad input fails; exit status 0
+================================== ============ ==================================================
+
+Every sign-off figure of signoff-18 and signoff-19 equals record-3's (setup +0.151 and
++0.025 ns, hold +0.030 ns, cell area 1,131,010 and 1,131,070 um2, power 37.8 and 39.4 mW). The
+bound with fill reads::
+
+   FILL TIMING PASS revision 110: setup +0.117 ns, hold +0.029 ns with fill, every mode and corner
+   FILL TIMING PASS revision 115: setup +0.004 ns, hold +0.029 ns with fill, every mode and corner
+
+which are ft-12's and ft-11's figures on the trial fills of record-3's databases. The 115 MHz
+equivalence check notes that 3 of 25,156 compare points rest on 20,000 random cycles rather
+than a proof, as sign-off reports it, and passes.
+
+The skew-source report gives record-3's figures (0.980 ns at the slow corner, 2,756 hold cells),
+and the spare check lists 4 buffers or delay cells on the 103 scan hops of each revision. Not
+measured: processor time, and the typical corner of the bound with fill.
+
+The base digests of both revisions equal record-3's line for line (``make check-base-digest``
+in the own checks, 18 lines each), although record-3's GDS carried the earlier fill and its
+databases two spare flops PLACED: the digest holds the base layers and each instance's master,
+place and orientation. The whole base therefore repeats from committed files, and the global
+route stage on one thread gave the same layout in both builds.

@@ -86,6 +86,11 @@ ft-9       f08017c fill time -0.001 ns -0.001 ns +0.029 ns n/a      n/a n/a     
 ft-10      f08017c fill time +0.002 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
 ft-11      f08017c fill time +0.004 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
 ft-12      f08017c fill time +0.117 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
+release-3  2e59f88 release   +0.151 ns 0.000 ns  +0.030 ns 0        0   1,131,010 :doc:`release_3`
+signoff-18 2e59f88 sign-off  +0.151 ns 0.000 ns  +0.030 ns 0        0   1,131,010 :doc:`release_3`
+signoff-19 2e59f88 sign-off  +0.025 ns 0.000 ns  +0.030 ns 0        0   1,131,070 :doc:`release_3`
+ft-13      2e59f88 fill time +0.117 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
+ft-14      2e59f88 fill time +0.004 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -147,6 +152,10 @@ the 115 MHz bound with fill (ft-7) and on the spare check. Runs ft-8 to ft-11 ar
 revision of record-3 refilled with wider keep-outs, and ft-12 its 110 MHz revision with the rule
 taken (:doc:`release_3`); their fill script is that of f08017c with its keep-outs given on the
 command line.
+Run release-3 is ``make signoff`` from a clean checkout of 2e59f88, release 1.2, with the whole
+sign-off runs signoff-18 (110 MHz) and signoff-19 (115 MHz) on the filled GDS and the bound with
+fill ft-13 and ft-14; its figures are the 110 MHz ones. A run started before it at 6fb6761 was
+stopped at detailed routing, once its global route had left the same two spare flops unfixed.
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)

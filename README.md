@@ -10,55 +10,63 @@ clock, with a 115 MHz revision by timing ECO on the routed database.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final 110 MHz layout (run release-2, drawn by the final stage,
-`flow/layout_image.py`, at commit 952f72b): the four cache banks in two rows with the cache band
+The picture is the final 110 MHz layout of release 1.2 (run release-3 at commit 2e59f88, drawn
+by the final stage, `flow/layout_image.py`): the four cache banks in two rows with the cache band
 between them, the code stores and the row buffer along the south edge. The 115 MHz revision
-differs from it in 12 cells.
+differs from it in 17 cells.
+
+![Spare-cell groups](doc/images/spares.png)
+
+The 103 groups of spare cells over the same layout (run release-3, `make spare-image` with
+`flow/spare_image.py`), each drawn as a 24 um square, larger than the group itself.
 
 ![Fill on Metal4](doc/images/fill_metal4.png)
 
-A 200 x 150 um window of the filled 110 MHz GDS on Metal4 (x 900 to 1,100 um, y 700 to
-850 um; run release-2, drawn by `make fill-image` with `flow/fill_image.py`): wires grey, fill
-blue, clock wires red and slow-path wires yellow, which the fill keeps 2 um from; an SRAM's pins
-at the top left.
+A 200 x 150 um window of release 1.1's filled 110 MHz GDS on Metal4 (x 900 to 1,100 um, y 700
+to 850 um; run release-2, drawn by `make fill-image` with `flow/fill_image.py`): wires grey, fill
+blue, clock wires red and slow-path wires yellow, which the fill kept 2 um from; an SRAM's pins
+at the top left. Release 1.2 keeps Metal4 fill 6 um from the slow-path wires.
 
 ## Targets and results
 
-**Both revisions are signed off with their fill, and release 1.1 is made.** One `make signoff`
-from a clean checkout of commit 952f72b (run release-2) built both revisions from synthesis to
-their filled GDS and gave SIGNOFF PASS in both whole runs on the filled GDS: signoff-14 for the
-110 MHz revision (`signoff/pahrump_warp.toml`) and signoff-15 for the 115 MHz revision
-(`signoff/pahrump_warp_115.toml`). The same run passed the kit's density deck on both
-revisions, the timing bound with the fill and the electromigration checks. The figures below
-are from signoff-14 and signoff-15 and the other parts of release-2 unless the cell names
-another run. Release 1.0 (commit f54fc18, without fill) is kept under Release below.
+**Release 1.2, the base with spare cells, is signed off on both revisions.** One `make signoff`
+from a clean checkout of commit 2e59f88 (run release-3) built both revisions with 103 spare-cell
+groups from synthesis to their filled GDS and gave SIGNOFF PASS in both whole runs on the filled
+GDS: signoff-18 for the 110 MHz revision (`signoff/pahrump_warp.toml`) and signoff-19 for the
+115 MHz revision (`signoff/pahrump_warp_115.toml`). The same run passed the kit's density deck on
+both revisions, the timing bound with fill, the electromigration checks, the spare check and
+the base digest against the recording run's. The figures below are from signoff-18, signoff-19
+and the other parts of release-3 unless the cell names another run. Releases 1.1 and 1.0 are
+kept under Release below.
 
-| Target | Requirement | 110 MHz (signoff-14) | 115 MHz (signoff-15) |
+| Target | Requirement | 110 MHz (signoff-18) | 115 MHz (signoff-19) |
 |---|---|---|---|
-| Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.176 ns, TNS 0 | +0.062 ns, TNS 0 |
-| Setup and hold with the fill | met, fill as grounded metal (own bound) | +0.119 ns, hold +0.024 ns (ft-4) | +0.021 ns, hold +0.025 ns (ft-5) |
-| Hold | every mode and corner | +0.032 ns (fast corner) | +0.031 ns |
-| ECO size | at most 4% of the instances | n/a | 12 instances, 0.017% (release-2's round) |
+| Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.151 ns, TNS 0 | +0.025 ns, TNS 0 |
+| Setup and hold with the fill | met, fill as grounded metal (own bound) | +0.117 ns, hold +0.029 ns | +0.004 ns, hold +0.029 ns (release 1.1: +0.021 ns) |
+| Hold | every mode and corner | +0.030 ns (fast corner) | +0.030 ns |
+| ECO size | at most 4% of the instances | n/a | 17 instances, 0.022%; no spare changed |
 | Frozen layout | RTL, macros, pins, grid, clock tree kept | n/a | sign-off's frozen and equivalence checks pass; `make check-frozen` (macros, Metal5 straps, supply wires on every layer) passes |
+| Spare cells | 1% to 3% of the standard cells, every cell within 150 um of each kind | 103 groups of 19 cells, 23,360 um2 (2.11% of the final standard cells), farthest cell 148.3 um from a tie-high, 147.1 um from a spare flop (`make check-spares`) | the same 1,957 cells, equal in master, place and ties |
 | Sustained rate | 0.95 pixels a cycle | 0.996 (996 a kilocycle; 939 on the steep keystone) | 0.996 (996; 939 steep), the bench at 8.6957 ns |
 | Size | about 32,000 cells (an estimate before any RTL) | 47,851 logic cells at the first synthesis, the planned size in `doc/spec.rst` (the tile cache's 64-slot table, fill queues and replay buffer are flip-flops; 32 slots would save 10% and miss the rate); 98,793 cells in sign-off's synthesis count | the same netlist |
-| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,811 um2), 55.9% at the floorplan (place-5) | the same |
-| Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 91 ps worst slew, fanout met, port skew 0.410 ns (slow) | pass |
-| SRAM outputs | 64 fF | worst 56.98 fF | pass |
-| Electrical | Liberty limits | no pin over (worst slew 0.526 ns on an SRAM address, limit 0.595) | pass |
-| Static IR drop | 3% per rail | 0.186% VDD, 0.148% VSS | pass |
+| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,811 um2), 56.63% at the floorplan with the spares, 55.91% without | the same |
+| Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 141 ps worst slew (`u_frame_sequencer.frame_src_base[24]`), fanout met, port skew 0.339 ns | 140 ps, pass |
+| SRAM outputs | 64 fF | worst 59.74 fF | pass |
+| Electrical | Liberty limits | no pin over (worst slew 0.534 ns on an SRAM data input, limit 0.595) | pass |
+| Static IR drop | 3% per rail | 0.133% VDD, 0.114% VSS | 0.139% VDD, pass |
 | Routing, antennas | no short, open or rule fault | pass | pass |
 | DRC, LVS | clean, on the filled GDS | 0 violations of 862 KLayout rules, LVS pass | pass |
-| Density | the kit's global and window rules on the block's layers | every layer within its limits (`make report-density`), Metal2 closest at 36.49% against 35%; TopMetal2 is the top level's. Sign-off's density option is off in both configurations, since it is written for a filled chip and would hold the block to the TopMetal2 minimum | the same, Metal2 36.52% |
-| Electromigration | the LEF's average current-density limits | grid worst 23.5% of the limit (Metal1 rail), clock nets worst 30.7% at 115 MHz (`make check-em`) | grid 24.6%, clock 30.7% |
-| Power | recorded | 34.5 mW on the workload | 36.0 mW |
+| Density | the kit's global and window rules on the block's layers | every layer within its limits (`make report-density`), Metal2 closest at 35.94% against 35%; TopMetal2 is the top level's. Sign-off's density option is off in both configurations, since it is written for a filled chip and would hold the block to the TopMetal2 minimum | the same |
+| Electromigration | the LEF's average current-density limits | grid worst 23.6% of the limit (Metal1 rail), clock nets worst 25.4% at 115 MHz (`make check-em`) | grid 24.6%, clock 25.4% |
+| Power | recorded | 37.8 mW on the workload | 39.4 mW |
 | Coverage | 90% of lines and branches | 99.36% and 98.98% | pass |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0%; every survivor is killed by a unit bench or the long run (`doc/verification.rst`) | 96.7% and 70.0%, the same seven survivors |
-| DR-9 decoder loop | meets 115 MHz | n/a | +0.382 ns at 8.6957 ns, worst tile-cache path +0.062 ns (`make report-paths`) |
-| Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 948 or 949 flops and 85 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
+| DR-9 decoder loop | meets 115 MHz | n/a | +0.357 ns at 8.6957 ns, worst tile-cache path +0.025 ns (`make report-paths`) |
+| Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 961 or 962 flops with the 103 spare flops, and 85 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
 | No unknown control output after reset | four-state simulation on `rtl/` | pass (`make -C tests/xprop check`) | the same RTL |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: release 1.1 in
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: release 1.2 and its
+recording run in [runs/release_3.rst](runs/release_3.rst), release 1.1 in
 [runs/release_2.rst](runs/release_2.rst), its fill in [runs/fill.rst](runs/fill.rst), the
 timing with fill in [runs/fill_timing.rst](runs/fill_timing.rst), electromigration in
 [runs/electromigration.rst](runs/electromigration.rst), the ECO stage's fixes in
@@ -69,7 +77,8 @@ its closure round, its sign-off and the 115 MHz round in
 [runs/estimate_correlation.rst](runs/estimate_correlation.rst), the first pass in
 [runs/first_full_pass.rst](runs/first_full_pass.rst). The run folders named here
 (`build/...`) are scratch and are not committed; `runs/signoff.csv` holds both runs' figures
-(written with `--record`).
+(written with `--record` by record-3's signoff-16 and signoff-17), and `runs/base_digest_110.txt`
+and `runs/base_digest_115.txt` the base digests that record-3 gave.
 
 ## Status
 
@@ -82,15 +91,16 @@ Closed:
   check all long codes (DR-8) and place the upload grant against frame start (R2-3), resets at
   their 200 ns minimum, start-state runs from all ones and random states.
 * The 110 MHz revision: calibrated wire model, the fixed outline, the rebuilt clock tree and
-  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-10, signoff-12 and
-  signoff-14 with fill).
+  one closure round of the post-route ECO stage, signed off (SIGNOFF PASS, signoff-10, signoff-12,
+  signoff-14 with fill, and signoff-18 on the base with spares).
 * The post-route ECO stage (`eco/eco_round.tcl`): sizing first, new nets estimated, only
   touched nets rerouted, every unchanged clock net held (FIXED, with a copy of its shapes that
   the router sees), changed cells moved off held clock wires, the real wires checked in a
   session of its own, and a record that compares every wire and fails on a changed clock net
   (`make eco-check-bad`).
-* The 115 MHz revision by one ECO round: 12 instances, no clock net changed, signed off
-  (SIGNOFF PASS, signoff-11, signoff-13 and signoff-15 with fill); DR-9 read on it. Its mutant check first failed its baseline
+* The 115 MHz revision by one ECO round: 12 instances in releases 1.0 and 1.1, 17 on the base
+  with spares, no clock net changed, signed off (SIGNOFF PASS, signoff-11, signoff-13, signoff-15
+  with fill and signoff-19 with spares); DR-9 read on it. Its mutant check first failed its baseline
   (signoff-9) on a race between the bench's frame start and the block at the clock edge, which
   the bench now avoids by driving that pulse 1 ns after the edge (a87d444).
 * Hand-off views of both revisions (`make views`, `make views REVISION=115`) and the own
@@ -99,17 +109,18 @@ Closed:
 * Release 1.0: `make signoff` from a clean checkout of commit f54fc18 (release-1).
 * Fill and density: `flow/fill.py` fills Activ, Metal1 to Metal5 and TopMetal1 in the GDS step
   that both revisions share, from the kit's filler rules, and keeps 2 um from clock wires and
-  slow-path wires (0.5 um from other wires); every database, LEF, netlist and SPEF stays
+  from data nets under 0.5 ns of slack at 115 MHz (6 um on Metal4 and Metal5 since release
+  1.2), and 0.5 um from other wires; every database, LEF, netlist and SPEF stays
   unfilled. The kit's density deck passes on every layer that the block owns on both revisions
   (`make report-density`, one reports folder each, failing on any marker of the block's layers
   and seen to fail on the GDS without fill). The GDS carries the kit's nofill marks for the top
   level ([doc/integration.rst](doc/integration.rst), Fill).
 * Timing with the fill: `make report-fill-timing` extracts each revision with its fill as
   grounded metal, checks that the extraction sees it, and times both modes at both corners;
-  both revisions are met (115 MHz setup +0.021 ns, hold +0.025 ns; largest clock-net rise 9.0%).
+  both revisions are met (release-3: 110 MHz setup +0.117 ns, 115 MHz +0.004 ns, hold +0.029 ns).
 * Electromigration: `make check-em` holds every VDD and VSS segment and via, and every clock
-  net at 115 MHz, to the LEF's average current-density limits; nothing is over (worst 24.6% and
-  30.7%).
+  net at 115 MHz, to the LEF's average current-density limits; nothing is over (release-3:
+  worst 24.6% and 25.4%).
 * The ECO stage's faults: the closure round holds every clock net through the antenna repair
   (release-2's round: no clock net to the second route), and its rounds follow content stamps.
 * Release 1.1: `make signoff` from a clean checkout of 952f72b (release-2), both revisions
@@ -119,33 +130,91 @@ Closed:
   points and their lists of pins differently in each build. Two builds gave byte-identical
   `grt.odb` files, and the route stage on it the `route.odb` of both releases (grt-det-3,
   [runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
+* Release 1.2: `make signoff` from a clean checkout of 2e59f88 (release-3), both revisions
+  SIGNOFF PASS on their filled GDS with the spare cells in (signoff-18, signoff-19), after the
+  recording run record-3 wrote `runs/signoff.csv` and the base digests.
+* Spare cells: 103 fixed groups of 19 cells from the floorplan on (`flow/spares.tcl`,
+  `flow/spare_groups.txt` from `make spare-plan`), spare flops stitched into the chains between
+  ungated flops, gates, ties and tie nets held from every repair. `make check-spares` lists every
+  group, the count, area and reach of each kind, and fails on a floating input, a driven output,
+  a spare moved or resized between the revisions, a missing group, a gated spare flop and a scan
+  hop through anything but buffers and delay cells.
+* Base digest: `make base-digest check-base-digest` (both revisions) gives each instance's
+  master, place and orientation and the base layers of the filled GDS as SHA-256 digests;
+  release-3 gave record-3's digests, so the base repeats from committed files.
+* Clock-skew sources and repair cells of each revision (`make report-skew-sources`).
+* `make signoff` runs the timing bound with fill after both sign-off runs, with their figures
+  beside it.
 
 Open (`signoff/pending` is empty; these are the project's own):
 
-* Release 1.2, a new base of both revisions with 103 groups of spare cells for metal-only changes
-  (`flow/spares.tcl`, `flow/spare_groups.txt`, [doc/spec.rst](doc/spec.rst), Spare cells), is
-  being built. The spare check (`make check-spares`), the base digest (`make base-digest`) and the
-  clock-skew report (`make report-skew-sources`) are in `make own-checks`; the figures of this
-  README are still those of release 1.1 until the new base is signed off.
-
+* The 115 MHz revision keeps +0.004 ns of setup with its fill as grounded metal (release-3),
+  thinner than release 1.1's +0.021 ns, because the rebuilt 115 MHz round left +0.025 ns against
+  +0.062 ns. The fill now keeps 6 um from the slow nets on Metal4 and Metal5, which took the
+  figure from -0.015 ns; the rest of the loss is on Metal2 and Metal3, where a wider keep-out
+  would take Metal2 under its density minimum ([runs/release_3.rst](runs/release_3.rst)). No
+  further ECO round was run. Floating fill, as a top level may extract it, couples less, and no
+  crosstalk analysis was run.
+* No metal-only change has been made on the spares yet, so their use (cutting a tie, routing to
+  a spare, the base digest of the changed layout) has not been exercised.
+* The worst clock slew at typical is 141 ps against the 150 ps limit, at
+  `u_frame_sequencer.frame_src_base[24]` (91 ps in release 1.1).
 * The estimate at global route against extraction on the current flow (corr-3, route-6):
   0.074 ns optimistic at the worst setup slack, but more than the 0.1 ns asked for on 3 of the
   20 worst setup endpoints (up to 0.163 ns) and 8 of the 20 worst hold endpoints (up to
   0.172 ns, scan-data pins of three slots); it was about 0.3 ns at corr-2. The closure round
   repairs what is left on the extraction.
 * Whole-frame behaviour is tested by a long run outside the signed-off bench (`make test-long`).
-* The 115 MHz revision keeps +0.021 ns of setup with its fill as grounded metal (ft-5), a thin
-  margin. A wider keep-out of Metal4 and Metal5 fill around the nets of the worst paths is where
-  more would come from ([runs/fill_timing.rst](runs/fill_timing.rst)); floating fill, as a top
-  level may extract it, couples less, and no crosstalk analysis was run.
 * The fill's own space check uses each layer's fill gap, 0.8 um on Metal4 and 1.6 um on
   Metal5, not the kit's 0.42 um filler space (MnFil.b), so it drops more pieces than the rules
-  need (280 and 3,881 at fill-6); Metal4 and Metal5 still reach 45.4% and 42.7%.
+  need (280 and 3,881 at fill-6).
+
 ## Release
+
+### Release 1.2
+
+Release 1.2 is commit 2e59f88 and replaces release 1.1 for tape-out. Run release-3 (`make
+signoff` on a fresh clone of it with an empty build folder, 166 minutes) built both revisions
+with the spare cells to their filled GDS, the decoder-loop report, the views with their spare
+lists, the density report of each, ran the whole sign-off of each on its filled GDS, then the
+timing bound with fill of each beside sign-off's figures, and the own checks, electromigration,
+the spare check and the base digest included:
+
+| Revision | Configuration | Sign-off run | Verdict | Density | Fill timing | Base digest |
+|---|---|---|---|---|---|---|
+| 110 MHz | `signoff/pahrump_warp.toml` | signoff-18 | SIGNOFF PASS (30 passed) | DENSITY PASS | setup +0.117 ns, hold +0.029 ns | `a579e4c6...` equal to record-3's |
+| 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-19 | SIGNOFF PASS (31 passed) | DENSITY PASS | setup +0.004 ns, hold +0.029 ns | `93554250...` equal to record-3's |
+
+Every own check passed and failed on its bad input. The record is
+[runs/release_3.rst](runs/release_3.rst). Before it, run record-3 (`make signoff
+SIGNOFF_RECORD=--record` on 6584bab) wrote both sign-off runs' figures (signoff-16, signoff-17)
+to `runs/signoff.csv` and gave the base digests in `runs/`; release-3 ran without `--record`, and
+its `record` check held it to those figures. Record-3's own target failed on the 115 MHz bound
+with fill (-0.015 ns) and on two spare flops that the antenna repair had left unfixed; commits
+f08017c (fill keep-outs) and 2e59f88 (spares fixed again after each antenna repair) mended
+both without changing the base. Changes since release 1.1:
+
+* 103 spare-cell groups of 19 cells each (a scan flop with reset, two NAND2, two NOR2, two
+  inverters, a 2:1 multiplexer, an XOR2, an AOI21, an OAI21, a `sg13g2_buf_4`, an antenna diode,
+  a delay cell, a tie-high and four tie-lows), 23,360 um2 or 2.11% of the standard cells,
+  placed and fixed at the floorplan, so that every standard cell lies within 150 um of a spare of
+  each kind. Utilization at the floorplan is 56.63% (55.91% without them); the outline is
+  unchanged. The 103 spare flops lengthen the chains to 961 and 962 flops.
+* Placement, scan, clock tree, routing and both ECO rounds were built again. The closure round
+  touched 43 instances and the 115 MHz round 17 (0.022%, no spare changed), each derived again
+  by the unchanged stage from the new base's own timing. Setup is +0.151 and +0.025 ns (release
+  1.1: +0.176 and +0.062 ns), and the registers' clock skew 0.980 ns (1.058 ns).
+* Metal fill keeps every data net under 0.5 ns of slack at 115 MHz 2 um away, and 6 um on
+  Metal4 and Metal5 (3 um on the layers above and below), which took the 115 MHz bound with
+  fill from -0.015 to +0.004 ns.
+* The spare check, the base digest and the clock-skew report are in `make own-checks`, the
+  views list every spare with its place, and the timing bound with fill runs after both sign-off
+  runs.
+* RTL, macros and their places, pins, outline, power grid and blockages are those of release 1.1.
 
 ### Release 1.1
 
-Release 1.1 is commit 952f72b. Run release-2 (`make signoff` on a fresh clone of it with an
+Release 1.1 is commit 952f72b, the tape-out release until release 1.2. Run release-2 (`make signoff` on a fresh clone of it with an
 empty build folder, 176 minutes) built both revisions to their filled GDS, the decoder-loop
 report, the views, the density report and the timing bound with fill of each, ran the whole
 sign-off of each on its filled GDS, and the own checks, electromigration included:
@@ -217,9 +286,14 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make report-fill-timing` | Setup and hold of a revision with its fill as grounded metal, beside the same extraction without fill (about 5 minutes at 4 threads) |
 | `make check-em` | Electromigration of the supply grid from sign-off's IR currents, and of the clock nets at 115 MHz |
 | `make own-checks` | Scan shift, four-state and start-state simulations, frozen layout, utilization and clock reports, electromigration of both revisions, and the failing inputs of these and of the density and fill-timing reports |
-| `make signoff` | Both revisions from a clean checkout to their filled GDS, the decoder-loop report, their views, the density report and the timing bound with fill of each, both whole sign-off runs and the own checks with electromigration (176 minutes in release-2; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs) |
+| `make signoff` | Both revisions from a clean checkout to their filled GDS, the decoder-loop report, their views, the density report of each, both whole sign-off runs, then the timing bound with fill of each beside sign-off's figures, and the own checks with electromigration, the spare check and the base digest (166 minutes in release-3; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` for a new base) |
 | `make fill-image` | Picture of one window of the filled 110 MHz GDS on one layer (`FILL_IMAGE_LAYER`, `FILL_IMAGE_WINDOW` in um) into `build/flow/filled_LAYER.png`; reads the GDS as it is and builds nothing |
-| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs, 12.1 minutes at 5cd2e89; all passed) |
+| `make spare-plan` | Places the spare-cell groups on the floorplan's free rows and writes `flow/spare_groups.txt` |
+| `make check-spares` | The spare groups of both final databases: places, cells, ties, scan hops, reach of each kind, and the two revisions against each other (`check-spares-bad` for its failing inputs) |
+| `make base-digest check-base-digest` | Digest of a revision's base (instances and the base layers of the filled GDS) and its comparison with `runs/base_digest_REVISION.txt` (`REVISION=115` for that revision) |
+| `make report-skew-sources` | Where the registers' clock skew comes from, the SRAM clock pins, and the count and area of hold and delay cells (`REVISION=115` for that revision) |
+| `make spare-image` | Picture of the spare groups over the final 110 MHz layout into `build/flow/spares.png` |
+| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs, 12.1 minutes at 5cd2e89, 10 minutes at 6584bab and at 75c8d16 beside a release run; all passed) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
