@@ -19,8 +19,8 @@ jobs). Both whole sign-off runs passed and wrote their figures::
    SIGNOFF PASS pahrump_warp_115: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The target itself failed twice: the 115 MHz timing bound with fill and the spare check, both
-described below. The other own checks run after the spare check in ``make own-checks`` were run
-by hand on the same build folder afterwards (skew sources of both revisions and their bad inputs,
+described below. The own checks that follow the spare check in ``make own-checks`` were run
+separately on the same build folder afterwards (skew sources of both revisions and their bad inputs,
 the spare check's bad inputs, the base digests of both revisions against the committed record
 and the digest check's bad inputs); all passed, and every bad input failed.
 

@@ -293,7 +293,7 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make base-digest check-base-digest` | Digest of a revision's base (instances and the base layers of the filled GDS) and its comparison with `runs/base_digest_REVISION.txt` (`REVISION=115` for that revision) |
 | `make report-skew-sources` | Where the registers' clock skew comes from, the SRAM clock pins, and the count and area of hold and delay cells (`REVISION=115` for that revision) |
 | `make spare-image` | Picture of the spare groups over the final 110 MHz layout into `build/flow/spares.png` |
-| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs, 12.1 minutes at 5cd2e89, 10 minutes at 6584bab and at 75c8d16 beside a release run; all passed) |
+| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs, 12.1 minutes at 5cd2e89, 10 minutes at 6584bab and at 75c8d16 beside a release run, 8 minutes at 9a1ed77; all passed) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
