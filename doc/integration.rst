@@ -6,20 +6,19 @@ Pahrump-warp is a flat hard block of 2,118.72 x 1,644.30 um (core 2,058.24 x
 Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
-to the top level. Both revisions are signed off with their fill in release
-1.1 (commit 952f72b, sign-off runs signoff-14 and signoff-15 from a clean
-checkout, run release-2), after release 1.0 without fill (commit f54fc18,
-signoff-12 and signoff-13); what remains open is listed under "Open items"
-below.
+to the top level. Both revisions are signed off with their fill and spare
+cells in release 1.2 (run release-3 from a clean checkout of commit 2e59f88,
+sign-off runs signoff-18 for 110 MHz and signoff-19 for 115 MHz).
 
 Pins and budgets
 ----------------
 
 Every port, its direction and its clock are listed in :doc:`interface`.
-Positions are pin centres from the die's lower left corner, taken from the
-routed database of signoff-2, and read again from the final 110 MHz
-database (closure-3), where each edge's range is the same. Sign-off's frozen
-check holds ports, pins and pin order between the two revisions.
+Positions are pin centres from the die's lower left corner. They are read
+from the routed database of signoff-2 and the final 110 MHz database of
+closure-3, older runs with the pins that release 1.2 keeps, and each edge's
+range is the same in both. Sign-off's frozen check holds ports, pins and pin
+order between the two revisions.
 
 ===== ================================================ ==== =========================
 Edge  Ports                                            Pins Position
@@ -69,10 +68,11 @@ Clock        Functional mode                    Shift mode   Mean insertion dela
                                                              0.20 ns fast
 ===========  ================================= ============ =====================
 
-The insertion delays are the mean arrival at the registers in signoff-2.
-The registers at the ports lie within 0.27 ns of that mean on ``clk`` and
-0.02 ns on ``reg_clk`` at the slow corner. ``clk`` and ``reg_clk`` need no
-phase relation, since every register access crosses by a handshake.
+The insertion delays are the mean arrival at the registers in signoff-2, an
+older run on an earlier clock tree, and ``make report-clocks`` gives them for
+the final databases. In signoff-18 the registers at the ports lie within
+0.339 ns of the mean arrival. ``clk`` and ``reg_clk`` need no phase
+relation, since every register access crosses by a handshake.
 ``frame_start`` must come from the ``clk`` domain as a one-cycle pulse. In
 shift mode both clock ports carry the tester clock.
 
@@ -108,9 +108,9 @@ recompute the drop.
 The static drop may reach 3% of the 1.2 V supply on each rail, and the drops
 of the top level and the block add. The block takes 1% (12 mV), from
 the feed points to the cells, and leave 2% (24 mV) to the top level, from its
-supply to the feed points. Signoff-2 computed 0.15% (1.82 mV) on VDD and
-0.11% (1.26 mV) on VSS for the workload at the typical corner (37.9 mW),
-with ideal supplies at the feed points. Note that sign-off itself still
+supply to the feed points. Signoff-18 computed 0.133% on VDD and 0.114% on
+VSS for the workload (37.8 mW), and signoff-19 0.139% on VDD (39.4 mW), with
+ideal supplies at the feed points. Note that sign-off itself still
 holds the block to the whole 3%, so the 1% share is judged by reading its
 figure.
 
@@ -132,8 +132,7 @@ Chain  Clock       Flops   Ports
 8      ``reg_clk`` 85      ``scan_in[8]``, ``scan_out[8]``
 ====== =========== ======= ===============================
 
-Chains 3 and 7 have 962 flops, and the nine hold 7,775 in all, of which 103
-are spares (see "Spare cells" below).
+The chains on ``clk`` include the 103 spare flops (see "Spare cells" below).
 ``scan_en`` selects the scan inputs and is also the test enable of every
 clock gate. ``test_mode`` bypasses both reset synchronizers. In functional
 use both must be tied low, and the functional SDC holds them there. For
@@ -142,8 +141,8 @@ shift, the tester drives both clocks at 25 MHz, holds ``scan_en``,
 clock. The order of the flops in each chain is written by the scan check
 (``order.txt`` in its work folder). What has been checked is shift alone, a
 flush and two patterns through all nine chains in a zero-delay gate
-simulation of the netlist of signoff-2 (:doc:`verification`). There is no
-capture cycle and no ATPG pattern yet.
+simulation of the final netlists of both revisions in release-3
+(:doc:`verification`). There is no capture cycle and no ATPG pattern yet.
 
 Host programming
 ----------------
@@ -170,10 +169,11 @@ While frames run, ``SRC_BASE`` can be written at any time for the next frame,
 because it is latched when a frame is accepted. The host can follow progress
 in ``FRAME_COUNT``, ``SKIP_COUNT``, ``OVERRUN_COUNT`` and ``FLAGS``, and
 clears a flag by writing 1 to it. A new mesh repeats steps 4 to 6, with
-``ENABLE`` kept set in the same write. Note that any ``CTRL`` write with
-``UPLOAD_REQ`` low during an upload abandons it. The grant waits for the end
-of the running frame, and frame starts during the upload are skipped, so an
-upload costs at least one frame.
+``ENABLE`` kept set in the same write. Note that a ``CTRL`` write with
+``UPLOAD_REQ`` low after the grant and before the commit abandons the upload
+and leaves ``MESH_VALID`` low. The grant waits for the end of the running
+frame, and frame starts during the upload are skipped, so an upload costs at
+least one frame.
 
 Fill
 ----
@@ -183,10 +183,10 @@ Metal5 and TopMetal1, as plain boxes on the kit's filler datatype 22 in the
 top cell. It is made in the GDS step (``flow/fill.py``) from the kit's filler
 rules, and it brings every layer that the block owns within the kit's density
 limits over the die and in every 800 um window (:doc:`../runs/fill`). In
-release-2 the kit's density deck passed on both revisions, Metal2 the closest
-to its minimum (36.5% against 35%), and both sign-off runs passed DRC and LVS
-on the filled GDS. The databases, the LEF, the netlist and the SPEF views
-have no fill.
+release-3 the kit's density deck passed on both revisions, with Metal2 the
+closest to its 35% minimum (35.94% at 110 MHz and 35.98% at 115 MHz), and
+both sign-off runs passed DRC and LVS on the filled GDS. The databases, the
+LEF, the netlist and the SPEF views have no fill.
 
 The top level fills TopMetal2 over the block, which the block leaves empty
 (TM2.c asks for 25% over the chip). It must not add fill of its own inside
@@ -195,8 +195,9 @@ carry the kit's nofill mark over the whole outline (datatype 23: Activ:nofill,
 Metal1:nofill to Metal5:nofill and TopMetal1:nofill), which the kit's fill
 scripts leave out. GatPoly has no mark, because GFil.i allows GatPoly:nofill
 of at most 400 x 400 um, so the top level's fill must keep GatPoly out of the
-block's outline by its own exclusion. The block has no GatPoly fill, and its
-GatPoly density is 20.6% against the 15% minimum.
+block's outline by its own exclusion. The block has no GatPoly fill. Its
+GatPoly density meets the 15% minimum in release-3, and density-1, an older
+run without the spare cells, read 20.6%.
 
 Spare cells
 -----------
@@ -293,9 +294,12 @@ File                            Contents
 The SPEF of each corner is extracted from the unfilled database, so it does
 not include the fill. The fill adds capacitance to the block's wires, and the
 timing run with the fill as grounded metal bounds what that costs inside the
-block (:doc:`../runs/fill_timing`): in release-2, 0.040 ns of setup at
-115 MHz (+0.061 to +0.021 ns) and 0.006 ns of hold at the fast corner, with
-at most 9.0% more capacitance on any clock net. A top level that times the block with
+block (:doc:`../runs/fill_timing`). In release-3 the 115 MHz revision has
++0.004 ns of setup with the fill (ft-14) against +0.025 ns in sign-off
+(signoff-19), and the 110 MHz revision +0.117 ns (ft-13) against +0.151 ns
+(signoff-18). Hold is +0.029 ns with the fill on both revisions, against
++0.030 ns in sign-off. In ft-5, an older run of release 1.1, the fill added at
+most 9.0% capacitance to any clock net. A top level that times the block with
 these SPEF files should keep that bound as margin on the paths through the
 block's ports, or extract the block from its filled GDS with its own rules.
 
@@ -321,8 +325,8 @@ libraries loaded. With several corners in one session, the fast model gets
 the slow clock-to-output delays, and hold misses at the top would not show.
 The models are also written without the SDC's port driving cells
 (``sg13g2_buf_4``). The model would otherwise contain the driver's delay in
-every arc, about 0.2 ns on ``clk``, whose port drives two large clock
-buffers, while the top times its own drivers anyway. The SDC views keep
+every arc, a large one on ``clk``, whose port drives large clock buffers,
+while the top times its own drivers anyway. The SDC views keep
 them, because they describe the block as it is signed off.
 
 The functional SDC has ``scan_en`` and ``test_mode`` held low, and the shift
@@ -348,29 +352,37 @@ without detailed routing set ``VIEWS_PARASITICS=placement`` as well, because
 extraction stops on it. Views built that way have estimated parasitics and
 are not for hand-off.
 
-The views of both revisions were built from their final databases (the
-110 MHz database of closure-3 and the 115 MHz database of eco115-2) at 2
-threads a session. The SPEF files hold, summed over their ``*D_NET`` lines,
-621.5 pF at the slow corner, 554.9 pF at typical and 488.3 pF at the fast
-corner for the 110 MHz revision, and 621.3, 554.7 and 488.1 pF for the
-115 MHz revision, whose round rerouted 26 nets. The slow and fast figures
-are the typical one times 1.12 and 0.88, as in the table above.
+The views of both revisions in release 1.2 were built by run release-3 from
+its final databases, after its closure round (43 instances) and its 115 MHz
+round (17 instances).
 
 Open items
 ----------
 
-``signoff/pending`` is empty: every item that sign-off judges passes in the
-whole runs of both revisions on their filled GDS (signoff-14, signoff-15, release
-1.1). These remain for the top level:
+``signoff/pending`` is empty, and every item that sign-off judges passes in
+the whole runs of both revisions on their filled GDS (signoff-18 and
+signoff-19, release 1.2). These items remain open:
 
-* The block has 47,851 logic cells at its first synthesis against the
-  requirements' estimate of about 32,000 (:doc:`spec`, cell count).
-* Whole-frame behaviour is tested only by the long run, outside the
-  signed-off bench.
-* The estimate at global route is 0.07 ns optimistic at the worst setup
-  slack and up to 0.17 ns on single endpoints (run corr-3). The routed
-  databases met timing after the closure round and the 115 MHz round, so
-  this affects a new layout, not these views.
-* With its fill as grounded metal the 115 MHz revision keeps +0.021 ns of
-  setup (ft-5). A top level whose own fill or extraction of the block adds
-  more than the bound should time the block from its filled GDS.
+* With its fill as grounded metal the 115 MHz revision keeps +0.004 ns of
+  setup (ft-14). Most of the delay that the fill adds to its worst paths lies
+  on Metal2 and Metal3, where a wider keep-out would take Metal2 under its
+  density minimum, and no ECO round has been run to widen the margin.
+  Floating fill, as a top level may extract it, couples less, and no
+  crosstalk analysis has been run. A top level whose own fill or extraction
+  of the block adds more than the bound should time the block from its
+  filled GDS.
+* No metal-only change has been made on the spare cells, so cutting a tie,
+  routing to a spare and the base digest of a changed layout have not been
+  exercised.
+* The worst clock slew at the typical corner is 141 ps against the 150 ps
+  limit, at ``u_frame_sequencer.frame_src_base[24]`` (signoff-18).
+* The estimate at global route is 0.074 ns optimistic at the worst setup
+  slack against extraction (corr-3 on route-6). It is off by more than the
+  0.1 ns asked for on 3 of the 20 worst setup endpoints (up to 0.163 ns) and
+  on 8 of the 20 worst hold endpoints (up to 0.172 ns, scan-data pins of
+  three slots). The closure round repairs what is left on the extraction.
+* Whole-frame behaviour is tested only by the long run (``make test-long``),
+  outside the signed-off bench.
+* The fill's own space check uses each layer's fill gap (0.8 um on Metal4 and
+  1.6 um on Metal5) rather than the kit's 0.42 um filler space (MnFil.b), so
+  it drops more pieces than the rules need (280 and 3,881 in fill-6).

@@ -63,8 +63,9 @@ The register port is a four-phase handshake on ``reg_clk``. The host drives
 hold all four until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers
 ``reg_ack`` in reply. A new access starts only after ``reg_ack`` has fallen.
-A typical access takes 6 to 8 ``reg_clk`` cycles, because the request and the
-acknowledge each cross two-flop synchronizers.
+From ``reg_req`` rising to ``reg_ack`` rising, a typical access takes 6 to 8
+``reg_clk`` cycles, and the whole four-phase exchange takes 10 to 12, because
+the request and the acknowledge each cross two-flop synchronizers.
 
 The port never acknowledges while either side is in reset. A ``MESH_DATA``
 write may be held until the encoder takes the point, at most 22 core cycles
@@ -73,8 +74,9 @@ write may be held until the encoder takes the point, at most 22 core cycles
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses read as zero and ignore
-writes. All registers are in the core domain and are cleared by ``rst_n``.
+Addresses are word addresses. Unlisted addresses, and bits that a register
+does not list, read as zero and ignore writes. All registers are in the core
+domain and are cleared by ``rst_n``.
 
 ======= ================= ===== ============================================================
 Address Name              Type  Contents
@@ -92,18 +94,22 @@ Address Name              Type  Contents
 0x04    ``SRC_BASE``      RW    source frame byte address; bits 7:0 read as zero.
                                 Latched at each accepted frame start.
 0x05    ``MESH_DATA``     WO    ``{y[15:0], x[15:0]}`` of the next point, signed 12.4.
-                                Reads return the number of points written in this upload.
-0x06    ``MESH_BITS``     RO    bits of the last committed or current upload, 16 bits,
-                                holding at 65,535
+                                Reads return the number of points taken since the latest
+                                grant.
+0x06    ``MESH_BITS``     RO    bits coded since the latest grant, 16 bits, holding at
+                                65,535
 0x07    ``FRAME_COUNT``   RO    frames completed
 0x08    ``SKIP_COUNT``    RO    frame starts skipped (upload or no valid mesh)
 0x09    ``OVERRUN_COUNT`` RO    frame starts during a frame
 0x0A    ``FILL_COUNT``    RO    tile bursts issued, demand and prefetch
 0x0B    ``MISS_COUNT``    RO    demand misses (squashes)
-0x0C    ``STALL_COUNT``   RO    cycles the pixel pipeline stalled for a full fill queue
-                                or for output backpressure
+0x0C    ``STALL_COUNT``   RO    cycles in which the pixel pipeline holds, because a fill
+                                queue is full or because ``m_axis_tready`` is low and the
+                                stream's three-pixel skid buffer is full
 0x0D    ``DECODE_CYCLES`` RO    cycles the latest frame took to decode mesh rows 0 to 3
-                                (504 codes), from the first code to the last
+                                (504 codes), from the first code to the last. From a
+                                frame's first code until row 3 is decoded it reads the
+                                count so far.
 ======= ================= ===== ============================================================
 
 Counters are 32 bits and wrap. Flags are raised by events and held until
@@ -117,13 +123,17 @@ Mesh upload
    frame. The grant clears ``MESH_VALID``.
 2. Write the 2,331 points to ``MESH_DATA``, row by row (j = 0 to 36, i = 0 to
    62).
-3. After the last point the encoder finishes, and the block clears
-   ``UPLOAD_REQ`` and the grant. ``MESH_VALID`` rises if the mesh fits, and
-   otherwise ``MESH_OVERFLOW`` is raised.
+3. After the last point the encoder finishes and commits the mesh, and the
+   block clears ``UPLOAD_REQ`` and the grant. The commit follows within 30
+   ``clk`` cycles of the last point's acknowledge. ``MESH_VALID`` rises if the
+   mesh fits, and otherwise ``MESH_OVERFLOW`` is raised.
 
 A ``MESH_DATA`` write without the grant, or beyond the 2,331st point, is
 acknowledged, ignored, and raises ``MESH_REJECT``. Clearing ``UPLOAD_REQ``
-before the last point abandons the upload and leaves ``MESH_VALID`` low.
+before the grant withdraws the request and leaves ``MESH_VALID`` as it is.
+After the grant, a ``CTRL`` write with ``UPLOAD_REQ`` low before the commit
+abandons the upload and leaves ``MESH_VALID`` low. A ``CTRL`` write that keeps
+``UPLOAD_REQ`` set leaves a requested or granted upload as it is.
 
 Frame control
 -------------
@@ -145,10 +155,11 @@ otherwise                                    frame accepted, ``BUSY`` set,
 
 When an upload request and an accepted frame start meet in one cycle, the
 frame wins and the grant follows at the frame's end. A frame ends when its
-last pixel is transferred on the stream. ``BUSY`` then falls and
-``FRAME_COUNT`` counts it. The first pixel of the frame can appear some
-hundred cycles after the frame start, while the cache is flushed and the first
-mesh rows are decoded.
+last pixel is transferred on the stream, and ``FRAME_COUNT`` counts it.
+``BUSY`` stays set for one cycle after the last pixel is transferred, so a
+``frame_start`` in the transfer's cycle or the next one is an overrun. The
+first pixel follows the flush and the decoding of mesh rows 0 to 3, about 550
+cycles after the frame start, plus the wait for its first tiles.
 
 AXI4 read master
 ----------------
@@ -222,21 +233,25 @@ is acknowledged once both sides are out of reset.
 Requests that meet
 ------------------
 
-=============================================== ===============================================
-Case                                            Outcome
-=============================================== ===============================================
-``frame_start`` and upload request in one cycle frame wins, grant at the frame's end
-``frame_start`` during an upload                skipped, counted in ``SKIP_COUNT``
-``frame_start`` during a frame                  overrun, counted, frame goes on
-``SRC_BASE`` written during a frame             takes effect at the next accepted frame
-``MESH_DATA`` write without the grant           acknowledged, ignored, ``MESH_REJECT``
-fill beat and pixel read on one bank            the read goes first; the beat waits in its
-                                                bank's queue, and the pipeline stalls only
-                                                when that queue is full
-demand miss and prefetch for one slot           demand first
-mesh commit and a ``CTRL`` write in one cycle   the commit clears ``UPLOAD_REQ``
-a flag's event and its W1C clear in one cycle   the flag stays set
-grant withdrawn while a point waits             the point is dropped, the access is
-                                                acknowledged and ``MESH_REJECT`` raised
-register access and either reset                as in the reset table above
-=============================================== ===============================================
+============================================================= ===============================================
+Case                                                          Outcome
+============================================================= ===============================================
+``frame_start`` and upload request in one cycle               frame wins, grant at the frame's end
+``frame_start`` during an upload                              skipped, counted in ``SKIP_COUNT``
+``frame_start`` during a frame                                overrun, counted, frame goes on
+``SRC_BASE`` written during a frame                           takes effect at the next accepted frame
+``MESH_DATA`` write without the grant                         acknowledged, ignored, ``MESH_REJECT``
+fill beat and pixel read on one bank                          the read goes first; the beat waits in its
+                                                              bank's queue, and the pipeline stalls only
+                                                              when that queue is full
+demand miss and prefetch for one slot                         demand first
+``UPLOAD_REQ`` cleared as the frame that holds its grant ends grant and write come in either order. After
+                                                              the grant the write abandons the upload and
+                                                              ``MESH_VALID`` stays low, so the host reads
+                                                              ``STATUS``
+mesh commit and a ``CTRL`` write in one cycle                 the commit clears ``UPLOAD_REQ``
+a flag's event and its W1C clear in one cycle                 the flag stays set
+grant withdrawn while a point waits                           the point is dropped, the access is
+                                                              acknowledged and ``MESH_REJECT`` raised
+register access and either reset                              as in the reset table above
+============================================================= ===============================================

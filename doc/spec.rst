@@ -170,7 +170,7 @@ The decoder needs ``d(i, j - 1)`` of the row above. It reads that row back
 from the row buffer through the shared read port, where the evaluator has
 priority. The decoder writes mesh row ``j`` only after the evaluator has
 released row ``j - 5`` (``row_release``), and reports the number of complete
-rows in ``rows_decoded``. Rows 0 to 4 are decoded before the first pixel.
+rows in ``rows_decoded``. Rows 0 to 3 are decoded before the first pixel.
 ``DECODE_CYCLES`` records the cycles from the first code to the last code of
 row 3 (504 codes) of the latest frame, so one code a cycle reads as 504 plus
 the fixed start-up latency.
