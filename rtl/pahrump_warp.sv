@@ -59,16 +59,6 @@ module pahrump_warp #(
         .rst_out_n (core_rst_n)
     );
 
-    // The register side's copy of the core reset masks reg_ack at once.
-    logic core_rst_reg_n;
-
-    reset_sync u_core_reset_reg (
-        .clk       (reg_clk),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_rst_reg_n)
-    );
-
     reset_sync u_reg_reset (
         .clk       (reg_clk),
         .rst_in_n  (reg_rst_n),
@@ -87,7 +77,6 @@ module pahrump_warp #(
     reg_bridge u_reg_bridge (
         .reg_clk         (reg_clk),
         .reg_reset_n     (reg_side_rst_n),
-        .core_reset_reg_n(core_rst_reg_n),
         .core_rst_async_n(rst_n),
         .clk             (clk),
         .core_reset_n    (core_rst_n),

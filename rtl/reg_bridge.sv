@@ -9,7 +9,6 @@
 module reg_bridge (
     input  logic        reg_clk,
     input  logic        reg_reset_n,
-    input  logic        core_reset_reg_n,
     input  logic        core_rst_async_n,
     input  logic        clk,
     input  logic        core_reset_n,
@@ -59,31 +58,28 @@ module reg_bridge (
     // A request that loses the core to a reset is withdrawn and, since the
     // host still holds it unacknowledged, launched again once the core is up.
     // The core may already have performed it, but the reset undid that.
-    logic acked_q;
-    logic shown_q;
+    logic ack_q;
     logic retired_q;
     logic launch;
     logic answer;
     logic withdraw;
-    logic hidden;
     logic retire;
 
-    assign launch   = reg_req && !acked_q && !retired_q && !port_req_q && !ack_seen && core_up;
+    assign launch   = reg_req && !ack_q && !retired_q && !port_req_q && !ack_seen && core_up;
     assign answer   = port_req_q && ack_seen && core_up;
     assign withdraw = port_req_q && !core_up;
-    assign hidden   = acked_q && !shown_q && !core_up;
-    assign retire   = acked_q && shown_q && !core_up && reg_req;
+    assign retire   = ack_q && !core_up && reg_req;
 
-    // An acknowledge can still leave the synchronizer up to two cycles after
-    // rst_n falls, before core_up does. The port output is therefore masked by
-    // this domain's copy of the core reset, which asserts at once. shown_q
-    // records whether the host could see the acknowledge at a clock edge; one
-    // that stayed hidden is withdrawn and the held access launched again.
+    // reg_ack comes straight from ack_q, so the host sees at its edges exactly
+    // what the bridge decides on. The core reset reaches it only through
+    // core_up: an acknowledge can still rise up to two edges after rst_n falls
+    // and is taken away at the edge after core_up falls. One that the host
+    // saw completes the access, and retired_q keeps it from running again
+    // while the host still holds the request.
     always_ff @(posedge reg_clk or negedge reg_reset_n) begin
         if (!reg_reset_n) begin
             port_req_q <= 1'b0;
-            acked_q    <= 1'b0;
-            shown_q    <= 1'b0;
+            ack_q      <= 1'b0;
             retired_q  <= 1'b0;
         end else begin
             if (launch) begin
@@ -92,24 +88,19 @@ module reg_bridge (
                 port_req_q <= 1'b0;
             end
             if (answer) begin
-                acked_q <= 1'b1;
-            end else if (!reg_req || hidden || retire) begin
-                acked_q <= 1'b0;
+                ack_q <= 1'b1;
+            end else if (!reg_req || !core_up) begin
+                ack_q <= 1'b0;
             end
             if (retire) begin
                 retired_q <= 1'b1;
             end else if (!reg_req) begin
                 retired_q <= 1'b0;
             end
-            if (answer || !acked_q) begin
-                shown_q <= 1'b0;
-            end else if (core_reset_reg_n) begin
-                shown_q <= 1'b1;
-            end
         end
     end
 
-    assign reg_ack = acked_q && core_reset_reg_n;
+    assign reg_ack = ack_q;
 
     // Held access and read data
     // No reset here, so a reset of either side never changes a word that the
@@ -234,7 +225,7 @@ module reg_bridge (
         !(answer && !core_up));
 
     assert property (@(posedge reg_clk) disable iff (!port_reset_seen || !reg_reset_n)
-        !(port_req_q && acked_q));
+        !(port_req_q && ack_q));
 
     // Core copy and read data load only while the acknowledge level is low
     assert property (@(posedge clk) disable iff (!core_reset_seen || !core_reset_n)

@@ -114,10 +114,12 @@ module stream_out (
 
     // Pipeline back-pressure
     // A pixel can still arrive next cycle if out_ready is high now, and one
-    // more the cycle after if we keep it high, so both need room.
+    // more the cycle after if we keep it high, so both need room. The reset
+    // leaves it high, as nothing is in flight then and a low out_ready would
+    // count as a stall.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_ready <= 1'b0;
+            out_ready <= 1'b1;
         end else begin
             out_ready <= 3'(total_next) + 3'(out_ready) < Capacity;
         end

@@ -108,8 +108,20 @@ module tile_cache_fill #(
     logic             beat_last;
     logic [63:0]      beat_data;
 
+    // The queue counts clear in reset, so the channel is held off by a flop
+    // that sets in the first cycle after the core reset.
+    logic rready_enable_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rready_enable_q <= 1'b0;
+        end else begin
+            rready_enable_q <= 1'b1;
+        end
+    end
+
     assign beat_bank = {beat[2], beat[0]};
-    assign axi_rready = !queue_full_bank[beat_bank];
+    assign axi_rready = rready_enable_q && !queue_full_bank[beat_bank];
     assign beat_accept = axi_rvalid && axi_rready;
     assign beat_error = (axi_rresp == 2'b10) || (axi_rresp == 2'b11);
     assign beat_addr = 9'({burst_slot[receive_index], beat[4:3], beat[1]});

@@ -200,6 +200,20 @@ module pahrump_warp_tb;
             fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
     end
 
+    // The read data channel takes no beat while the core is in reset: m_axi_rready is low after
+    // every clk edge with rst_n low and after the two edges that release the core's reset
+    // synchronizer, which test_mode bypasses. Sampled 1 ns after the edge, as the netlist's flops
+    // change on it.
+    int release_edges = 0;
+
+    always @(posedge clk) begin
+        release_edges = rst_n ? release_edges + 1 : 0;
+        #1;
+        if (cycle > 2 && release_edges <= (test_mode ? 0 : 2) && m_axi_rready !== 1'b0)
+            fail($sformatf("m_axi_rready %b at clk edge %0d of the core reset", m_axi_rready,
+                           release_edges));
+    end
+
     // Output backpressure
     bit          backpressure = 0;
     int unsigned backpressure_state = 1;
@@ -588,6 +602,7 @@ module pahrump_warp_tb;
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
         expect_register(ID, '1, ID_VALUE, "ID after power-on reset");
+        expect_register(STALL_COUNT, '1, 0, "STALL_COUNT after power-on reset");
     endtask
 
     // Keystone and steep runs with the stream always ready
@@ -868,6 +883,7 @@ module pahrump_warp_tb;
         reg_access_pkg::outcome_t outcome;
         int          acks_before;
         bit          acked_before;
+        bit          acked_in_reset;
         string       what;
 
         old_base = 32'h1000_0000 | (index << 8);
@@ -888,6 +904,7 @@ module pahrump_warp_tb;
                 #(cycles * 20ns + phase * 1ns - 1ns);
                 acked_before = u_host.acks != acks_before;
                 apply_reset(kind != REGISTER_RESET, kind != CORE_RESET);
+                acked_in_reset = u_host.acks != acks_before;
             end
         join
 
@@ -902,13 +919,15 @@ module pahrump_warp_tb;
 
         case (kind)
             CORE_RESET: begin
+                // An acknowledge that the host saw before the core was up again completes the
+                // access, which the reset then undoes. Otherwise the access runs again.
                 if (outcome != reg_access_pkg::DONE)
                     fail({what, ": held access not acknowledged"});
                 if (control !== 0)
                     fail($sformatf("%s: CTRL %h after the reset", what, control));
-                if (write_access && base !== (acked_before ? 32'h0 : new_base))
+                if (write_access && base !== (acked_in_reset ? 32'h0 : new_base))
                     fail($sformatf("%s: SRC_BASE %h, acknowledged %s the reset", what, base,
-                                   acked_before ? string'("before") : string'("after")));
+                                   acked_in_reset ? string'("before the end of") : string'("after")));
                 if (!write_access && base !== 0)
                     fail($sformatf("%s: SRC_BASE %h after the reset", what, base));
             end
@@ -1014,6 +1033,7 @@ module pahrump_warp_tb;
         expect_register(MESH_BITS, '1, 0, {what, ": MESH_BITS"});
         expect_register(ID, '1, ID_VALUE, {what, ": ID"});
         wait_clk(300);
+        expect_register(STALL_COUNT, '1, 0, {what, ": STALL_COUNT"});
         if (u_memory.bursts_accepted != 0)
             fail({what, ": burst issued with no frame"});
     endtask

@@ -37,8 +37,9 @@ module reg_driver
     logic   reset_before = 0;
     int     acks = 0;
 
-    realtime core_reset_time = 0;
-    realtime ack_time = 0;
+    int     reg_edges = 0;
+    int     core_reset_edge = 0;
+    int     ack_edge = 0;
 
     // Set once the power-on reset has acted, as the start state is random
     bit     judging = 0;
@@ -109,11 +110,11 @@ module reg_driver
 
         // A slow host. The acknowledge stays up while the request does, unless
         // rst_n takes it away, and then stays down until the request falls.
-        ack_time = $realtime;
+        ack_edge = reg_edges;
         for (int held = 0; answer == DONE && held < release_cycles && reg_rst_n; held++) begin
             @(posedge reg_clk);
             #(SKEW);
-            if (!reg_ack && reg_rst_n && core_reset_time < ack_time)
+            if (!reg_ack && reg_rst_n && core_reset_edge < ack_edge - 2)
                 fail($sformatf("reg_ack fell while reg_req was held, address %h", request_address));
         end
         reg_req = 1'b0;
@@ -145,12 +146,19 @@ module reg_driver
     endtask
 
     // Handshake rules seen from the port
+    // After rst_n falls, reg_ack may still rise at the first or second reg_clk edge, for an access
+    // that the core ran before the reset, and is low from the third edge on.
+
+    always @(posedge reg_clk)
+        reg_edges++;
+
     always @(negedge rst_n)
-        core_reset_time = $realtime;
+        core_reset_edge = reg_edges;
 
     always @(posedge reg_ack) begin
-        if (judging && !rst_n)
-            fail($sformatf("reg_ack rose %.1f ns into a core reset", $realtime - core_reset_time));
+        if (judging && !rst_n && reg_edges - core_reset_edge > 2)
+            fail($sformatf("reg_ack rose at reg_clk edge %0d of a core reset",
+                           reg_edges - core_reset_edge));
         if (judging && !reg_rst_n)
             fail("reg_ack rose during register-side reset");
     end
@@ -172,6 +180,9 @@ module reg_driver
             ack_seen = 0;
         if (reg_ack && !reg_rst_n && !reset_before && judging)
             fail("reg_ack high during register-side reset");
+        if (reg_ack && !rst_n && reg_edges - core_reset_edge >= 3 && judging)
+            fail($sformatf("reg_ack high after reg_clk edge %0d of a core reset",
+                           reg_edges - core_reset_edge));
         ack_before = reg_ack;
         reset_before = reg_rst_n;
     end

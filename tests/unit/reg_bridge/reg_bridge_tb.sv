@@ -35,7 +35,6 @@ module reg_bridge_tb;
     logic [31:0] access_rdata;
 
     logic core_rst_n;
-    logic core_rst_reg_n;
     logic reg_side_rst_n;
 
     reset_sync u_core_reset (
@@ -43,13 +42,6 @@ module reg_bridge_tb;
         .rst_in_n  (rst_n),
         .test_mode (1'b0),
         .rst_out_n (core_rst_n)
-    );
-
-    reset_sync u_core_reset_reg (
-        .clk       (reg_clk),
-        .rst_in_n  (rst_n),
-        .test_mode (1'b0),
-        .rst_out_n (core_rst_reg_n)
     );
 
     reset_sync u_reg_reset (
@@ -62,7 +54,6 @@ module reg_bridge_tb;
     reg_bridge dut (
         .reg_clk          (reg_clk),
         .reg_reset_n      (reg_side_rst_n),
-        .core_reset_reg_n (core_rst_reg_n),
         .core_rst_async_n (rst_n),
         .clk              (clk),
         .core_reset_n     (core_rst_n),
@@ -184,9 +175,32 @@ module reg_bridge_tb;
     bit ack_seen = 0;
     bit ack_before = 0;
 
-    always @(posedge reg_ack)
-        if (judging && (!rst_n || !reg_rst_n))
-            fail("reg_ack rose during a reset");
+    // reg_ack is a reg_clk output. Only the register side's own reset may change it between edges.
+    // After rst_n falls it may still rise at the first or second edge, from an access that the
+    // core ran before the reset, and must be low after the third.
+    realtime last_edge = 0;
+    int      reg_edges = 0;
+    int      core_reset_edge = 0;
+
+    always @(posedge reg_clk) begin
+        last_edge = $realtime;
+        reg_edges++;
+    end
+
+    always @(negedge rst_n)
+        core_reset_edge = reg_edges;
+
+    always @(reg_ack)
+        if (judging && reg_rst_n && $realtime != last_edge)
+            fail($sformatf("reg_ack changed %.2f ns after a reg_clk edge", $realtime - last_edge));
+
+    always @(posedge reg_ack) begin
+        if (judging && !reg_rst_n)
+            fail("reg_ack rose during the register-side reset");
+        if (judging && !rst_n && reg_edges - core_reset_edge > 2)
+            fail($sformatf("reg_ack rose at reg_clk edge %0d after rst_n fell",
+                           reg_edges - core_reset_edge));
+    end
 
     always @(posedge reg_clk) begin
         #0.5;
@@ -200,6 +214,9 @@ module reg_bridge_tb;
         end
         if (!reg_req)
             ack_seen = 0;
+        if (judging && reg_ack && !rst_n && reg_edges - core_reset_edge >= 3)
+            fail($sformatf("reg_ack high after reg_clk edge %0d of the core reset",
+                           reg_edges - core_reset_edge));
         ack_before = reg_ack;
     end
 
@@ -215,9 +232,11 @@ module reg_bridge_tb;
             reg_rst_n = 1'b1;
     endtask
 
-    // A reset at a set time after the request, then reads from the first reg_clk edge after it
+    // A reset at a set time after the request or after the acknowledge rises, then reads from the
+    // first reg_clk edge after it
     task automatic reset_during_access(input bit core, input bit register_side,
-                                       input bit write_access, input real delay_ns, input int index);
+                                       input bit write_access, input real delay_ns, input int index,
+                                       input bit from_ack = 0);
         logic [31:0] old_base;
         logic [31:0] new_base;
         logic [31:0] data;
@@ -225,22 +244,31 @@ module reg_bridge_tb;
         outcome_t    outcome;
         int          acks_before;
         bit          acked_before;
+        bit          acked_in_reset;
 
         old_base = 32'h1000_0000 | 32'(index);
         new_base = 32'h2000_0000 | 32'(index);
-        phase = $sformatf("%s%s%s during a %s, %.1f ns after the request",
-                          core ? "rst_n" : "", core && register_side ? " and " : "",
-                          register_side ? "reg_rst_n" : "", write_access ? "write" : "read",
-                          delay_ns);
+        if (core && register_side)
+            phase = "rst_n and reg_rst_n";
+        else if (core)
+            phase = "rst_n";
+        else
+            phase = "reg_rst_n";
+        phase = {phase, write_access ? " during a write, " : " during a read, ",
+                 $sformatf("%.2f ns after the ", delay_ns), from_ack ? "acknowledge" : "request"};
         write_register(SRC_BASE, old_base);
         acks_before = acks;
         fork
             access(write_access, write_access ? SRC_BASE : ID, new_base, data, outcome);
             begin
-                wait (reg_req);
+                if (from_ack)
+                    @(posedge reg_ack);
+                else
+                    wait (reg_req);
                 #(delay_ns * 1ns);
                 acked_before = acks != acks_before;
                 apply_reset(core, register_side);
+                acked_in_reset = acks != acks_before;
             end
         join
         read_register(SRC_BASE, after);
@@ -250,11 +278,13 @@ module reg_bridge_tb;
         if (!write_access && outcome == DONE && data !== ID_VALUE)
             fail($sformatf("read returned %h", data));
         if (core && !register_side) begin
+            // An acknowledge that the host saw before the core was up again completes the access,
+            // and the reset then clears the register. Otherwise the access runs again, once.
             if (outcome != DONE)
                 fail("held access not acknowledged after the core reset");
-            if (write_access && after !== (acked_before ? 32'h0 : new_base))
+            if (write_access && after !== (acked_in_reset ? 32'h0 : new_base))
                 fail($sformatf("SRC_BASE %h, acknowledged %s the reset", after,
-                               acked_before ? "before" : "after"));
+                               acked_in_reset ? "before the end of" : "after"));
             if (!write_access && after !== 0)
                 fail($sformatf("SRC_BASE %h after the reset", after));
         end else if (!core) begin
@@ -335,6 +365,16 @@ module reg_bridge_tb;
             end
             $display("%s: 320 resets of 200 ns", kinds[kind]);
         end
+
+        // rst_n alone at every quarter nanosecond of the two cycles in which reg_ack is high
+        for (int write_access = 0; write_access < 2; write_access++) begin
+            for (int step = 0; step < 160; step++) begin
+                delay_ns = 0.25 * step + 0.1;
+                reset_during_access(1, 0, write_access[0], delay_ns, index, 1);
+                index++;
+            end
+        end
+        $display("rst_n while reg_ack is high: 320 resets of 200 ns");
 
         $display("UNIT PASS reg_bridge");
         $finish;
