@@ -67,8 +67,10 @@ From ``reg_req`` rising to ``reg_ack`` rising, a typical access takes 6 to 8
 ``reg_clk`` cycles, and the whole four-phase exchange takes 10 to 12, because
 the request and the acknowledge each cross two-flop synchronizers.
 
-The port never acknowledges while either side is in reset. A ``MESH_DATA``
-write may be held until the encoder takes the point, at most 22 core cycles
+``reg_ack`` comes from a register on ``reg_clk``, so it changes only at
+``reg_clk`` edges, except that ``reg_rst_n`` clears it at once. It never rises
+while ``reg_rst_n`` is low, and the core reset stops it as the Resets section
+below gives. A ``MESH_DATA`` write may be held until the encoder takes the point, at most 22 core cycles
 (the longest point program, at the end of a row).
 
 Registers
@@ -174,7 +176,9 @@ still completes.
 ``rst_n`` is also the ARESETn of the read path. The interconnect and memory
 behind ``m_axi_*`` must be reset with it, so that no beat of a burst issued
 before a reset arrives after it. The block forgets all outstanding bursts at
-reset.
+reset. ``m_axi_rready`` is low from the moment ``rst_n`` falls until the first
+``clk`` cycle after the core's reset synchronizer releases, so no beat is
+taken while the read path is in reset.
 
 AXI4-Stream output
 ------------------
@@ -202,9 +206,10 @@ Event                           Outcome
 ``rst_n`` alone                 The core returns to its reset state: registers, flags and
                                 counters cleared, ``MESH_VALID`` low (the mesh must be uploaded
                                 again), the frame in progress ends without further output,
-                                outstanding bursts are forgotten, ``m_axis_tvalid`` and
-                                ``m_axi_arvalid`` low. The register side stays up but does
-                                not acknowledge while the core is in reset.
+                                outstanding bursts are forgotten, ``m_axis_tvalid``,
+                                ``m_axi_arvalid`` and ``m_axi_rready`` low. The register
+                                side stays up and stops acknowledging within three
+                                ``reg_clk`` edges.
 ``reg_rst_n`` alone             The register side returns to idle with ``reg_ack`` low. The
                                 core, its registers and any frame in progress are untouched.
 both together                   Both of the above.
@@ -212,15 +217,19 @@ both together                   Both of the above.
 
 A register access that meets a reset ends in one of these ways:
 
-* ``rst_n`` during an access: the register side drops its request to the core
-  while the core is in reset, and ``reg_ack`` is held low from the moment
-  ``rst_n`` falls. If the access was already acknowledged on the port, it
-  stays complete, and ``reg_ack`` stays low until the host lowers
-  ``reg_req``. Otherwise, once the core is out of reset, the
-  register side issues the still-held port access again, once, and
-  acknowledges it. A write done before the reset is lost with the reset and
-  then repeated, so after the acknowledge the write has taken effect exactly
-  on the reset registers.
+* ``rst_n`` during an access: the register side sees the reset through its
+  two-flop synchronizer and drops its request to the core. ``reg_ack`` can
+  still rise at the first or second ``reg_clk`` edge after ``rst_n`` falls,
+  for an access that the core performed before the reset. It falls at the
+  third edge at the latest and stays low until the core is out of reset. When
+  the fall of ``rst_n`` meets the synchronizer's sampling window, each of
+  these edges can come one later. An access whose acknowledge the host has
+  sampled is complete, and ``reg_ack`` then stays low until the host lowers
+  ``reg_req``. Otherwise, once the core is out of reset, the register side
+  issues the still-held port access again, once, and acknowledges it. A
+  write is therefore either acknowledged and then cleared by the reset, or
+  repeated after the reset and acknowledged, so after the acknowledge it has
+  taken effect exactly on the reset registers.
 * ``reg_rst_n`` during an access: the register side forgets the access and
   ``reg_ack`` stays low. The core side clears its half of the handshake. A
   write that the core performed before it saw the reset stays performed, and

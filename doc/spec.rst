@@ -305,7 +305,8 @@ queue of four entries for that bank. A queued beat is written in a cycle in
 which the pixel path does not read that bank. A tile is present only once all
 32 of its beats are written. The last beat to arrive is not always the last
 written, since each bank's queue drains at its own pace. ``m_axi_rready`` is low while the queue of the next beat's
-bank is full. The pixel pipeline stalls only when a queue is full.
+bank is full, and in reset until a flop that the core reset clears sets in the
+first cycle after it. The pixel pipeline stalls only when a queue is full.
 
 A bank whose capture register still holds the word a request wants is not read
 again. A write into the bank cancels that, because the held word could be the
@@ -364,7 +365,9 @@ Stream output
 ``stream_out`` carries the pixel with ``m_axis_tuser`` set on the first pixel
 of a frame and ``m_axis_tlast`` on the last pixel of every block. A skid
 buffer decouples ``m_axis_tready`` from the pipeline's stall, which is
-registered. The frame ends when its last pixel is transferred.
+registered. The stall register resets to ready, since nothing is in flight
+after a reset, so ``STALL_COUNT`` counts no cycle there. The frame ends when
+its last pixel is transferred.
 
 Frame control
 -------------
@@ -402,8 +405,10 @@ Both resets are active low, asserted asynchronously and released through a
 synchronizers are bypassed. Every register access crosses from ``reg_clk`` to
 ``clk`` and back by a four-phase handshake with two-flop synchronizers, and
 each side takes the other side's reset through a two-flop synchronizer as
-data and uses it as a synchronous clear. :doc:`interface` gives the outcome of
-every reset and the minimum reset lengths.
+data and uses it as a synchronous clear. No other path from a reset reaches
+the other domain, so ``reg_ack``, a ``reg_clk`` register, learns of ``rst_n``
+only through that synchronizer. :doc:`interface` gives the outcome of every
+reset and the minimum reset lengths.
 
 For scan, every flop becomes an ``sg13g2_sdfrbp``, in 8 chains on ``clk`` and
 one on ``reg_clk``, stitched by placement. No chain ends on a synchronizer's

@@ -46,8 +46,10 @@ a set number of cycles after it has seen ``reg_ack``, as a slow host may. The
 acknowledge must then stay high until the request falls, unless ``rst_n``
 takes it away. The monitor beside it fails the run when
 
-* ``reg_ack`` rises while either reset is asserted,
-* ``reg_ack`` is high a full cycle into a register-side reset,
+* ``reg_ack`` rises during a register-side reset, or at the third or a later
+  ``reg_clk`` edge of a core reset,
+* ``reg_ack`` is high a full cycle into a register-side reset, or after the
+  third ``reg_clk`` edge of a core reset,
 * ``reg_ack`` rises with no request, or twice for one request.
 
 The mesh upload sets ``UPLOAD_REQ``, polls ``STATUS`` until
@@ -76,6 +78,10 @@ as an interconnect reset with the core does. The model fails the run when
 * ``m_axi_araddr`` changes or ``m_axi_arvalid`` falls before ``m_axi_arready``,
 * more than four bursts are outstanding,
 * ``m_axi_arvalid`` is high a cycle into a core reset.
+
+The top fails the run when ``m_axi_rready`` is not low 1 ns after a ``clk``
+edge with ``rst_n`` low, or after either of the two edges that release the
+core's reset synchronizer (none with ``test_mode`` high).
 
 **Stream checker.** The top arms the checker for a frame just before the
 ``frame_start`` pulse. Each transferred pixel is compared with
@@ -146,7 +152,8 @@ Runs
 ----
 
 The runs below are the ``plusargs`` of the bench entry in ``design.json``.
-Every run starts from both resets and checks ``ID``. The runs that only
+Every run starts from both resets and checks ``ID``, and that ``STALL_COUNT``
+reads zero. The runs that only
 stream a frame end with ``STATUS``, ``FLAGS``, ``FRAME_COUNT`` and
 ``OVERRUN_COUNT`` checked and ``FILL_COUNT`` compared with the bursts the
 memory accepted.
@@ -245,10 +252,13 @@ memory accepted.
        and identity frame of 2,048 pixels.
      - DR-3, DR-4
 
-The outcome of a reset during an access is judged from what the host saw:
+The outcome of a reset during an access is judged from what the host saw.
+For ``rst_n`` alone an acknowledge counts if the host saw it before the reset
+ended, because ``reg_ack`` can still rise at the first two ``reg_clk`` edges of
+the reset. For the other two it counts if the host saw it before the reset.
 
 ============== ====================================== ==============================================
-Reset          Acknowledged before the reset          Not acknowledged before the reset
+Reset          Acknowledged                           Not acknowledged
 ============== ====================================== ==============================================
 ``rst_n``      complete, a written ``SRC_BASE`` reads acknowledged after the reset, a written
                zero (cleared by the reset)            ``SRC_BASE`` reads the new value
@@ -288,6 +298,8 @@ both together, mid-traffic         a register write with a burst part-way       
 each alone and both                every nanosecond of the first 160 ns of a      ``reg_bridge`` unit
                                    write and a read (960), and ``reg_rst_n`` 0 to bench
                                    40 core cycles into a 64-cycle access (41)
+``rst_n`` alone                    every quarter nanosecond of the 40 ns after    ``reg_bridge`` unit
+                                   ``reg_ack`` rises, in a write and a read (320) bench
 ================================== ============================================== ==================
 
 The 60 points are 2.5, 9.0 and 15.5 ns into each of the ten ``reg_clk``
@@ -395,7 +407,9 @@ Bench               Modules                            Stimulus and checks
 ``reg_bridge``      ``reg_bridge`` and the three       A host as in the top bench and a register-file
                     ``reset_sync`` as at the top       stand-in whose answer comes a set number of core
                                                        cycles after ``access_valid``. The resets of the
-                                                       table above, judged by the outcome table, and a
+                                                       table above, judged by the outcome table, with
+                                                       ``reg_ack`` allowed to change only at a
+                                                       ``reg_clk`` edge unless ``reg_rst_n`` is low, and a
                                                        ``reg_rst_n`` 0 to 40 core cycles into a write
                                                        that takes 64 cycles, after which the first
                                                        read must start an access of its own and return
