@@ -588,12 +588,14 @@ Run       RTL and testbench                       All              Control      
 mutants-1 dd487d3, the testbench of dd487d3       29 of 30 (96.7%) 14 of 20 (70.0%) 7
 mutants-3 326a376, the testbench described here   29 of 30 (96.7%) 14 of 20 (70.0%) 7
 mutants-4 326a376, in the whole run signoff-8     29 of 30 (96.7%) 14 of 20 (70.0%) 7
-mutants-5 326a376, a87d444 bench, signoff-10     29 of 30 (96.7%) 14 of 20 (70.0%) 7
-mutants-6 the same at 115 MHz, signoff-11        29 of 30 (96.7%) 14 of 20 (70.0%) 7
+mutants-5 326a376, a87d444 bench, signoff-10      29 of 30 (96.7%) 14 of 20 (70.0%) 7
+mutants-6 the same at 115 MHz, signoff-11         29 of 30 (96.7%) 14 of 20 (70.0%) 7
+mutants-7 24928e7, ``make test`` (reset mends)    29 of 30 (96.7%) 14 of 20 (70.0%) 7
 ========= ======================================= ================ ================ =========
 
 Both bars pass in every run listed. mutants-4 to mutants-6 left the same seven survivors as
-mutants-3 (sign-off's mutants 8, 91, 94, 101, 103, 104 and 108). In the 115 MHz configuration
+mutants-3 (sign-off's mutants 8, 91, 94, 101, 103, 104 and 108), and mutants-7 the same seven
+under new numbers (8, 91, 94, 102, 104, 105 and 109). In the 115 MHz configuration
 the check first stopped on its baseline (signoff-9): the unmutated RTL as Yosys reads it failed
 the run ``control`` at 8.6957 ns (``frame start after the grant was not counted as skipped``)
 when the frame start followed the upload request by 40 to 44 ns (``+race_ns``), while the RTL
@@ -614,7 +616,7 @@ which sign-off does not count:
 ========================================== ================================================ ==========================
 Mutant (sign-off's place and change)       Why the signed-off runs miss it                  Caught by
 ========================================== ================================================ ==========================
-``reg_bridge.sv:179``, ``cancelled_q``     needs a core access of at least 34 cycles cut    ``reg_bridge`` unit bench
+``reg_bridge.sv:170``, ``cancelled_q``     needs a core access of at least 34 cycles cut    ``reg_bridge`` unit bench
 never set                                  by a register-side reset (found with the unit
                                            bench), while ``reg_file`` holds one for at most
                                            22
@@ -626,7 +628,7 @@ never set                                  it builds row 36, into words no code 
 steps on every column but 31                                                                after the last row above
 ``mesh_encoder.sv:520``, store written     writes past the store happen only after an       ``mesh_codec``,
 when full                                  overflow, when the mesh is invalid               ``overflow`` case
-``stream_out.sv:127``, ``frame_end``       a frame ends only in the long run                ``stream_out`` unit bench,
+``stream_out.sv:129``, ``frame_end``       a frame ends only in the long run                ``stream_out`` unit bench,
 never pulsed                                                                                long run
 ``bilinear_filter.sv:41``, ``stage_eof``   as above                                         ``bilinear_filter`` unit
 does not move                                                                               bench, long run
