@@ -163,7 +163,11 @@ proc build_nodes {net nodes depth prefix} {
 # them, both widened by half until the root drives 8 or fewer. The root goes beside its gate,
 # since the gate's weak output cannot drive a long wire. The upper levels are sg13g2_buf_4, whose
 # small input keeps the root's net, up to 0.8 mm long, under the slew limit.
+# A compact subtree is rebuilt as well when the builder left its root more than 50 um from the
+# gate. Three slot gates had theirs 270 um away. At global route that wire put 1.3 ns of hold on
+# their flops, and one of them, the register that the port budgets counted from, 1.8 ns late.
 set leaf_span [expr {120 * $dbu}]
+set root_reach [expr {50 * $dbu}]
 set rebuilt 0
 set removed 0
 set kept {}
@@ -211,7 +215,9 @@ foreach gate [$block getInsts] {
         }
         lappend sinks {*}$leaf_items
     }
-    if {$widest <= $leaf_span} {
+    lassign [centre $gate] gate_x gate_y
+    lassign [centre $root] root_x root_y
+    if {$widest <= $leaf_span && abs($root_x - $gate_x) + abs($root_y - $gate_y) <= $root_reach} {
         continue
     }
     if {[llength $depths] != 1 || [lindex $depths 0] < 1} {
