@@ -47,6 +47,12 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# The builder moves each clock gate toward its sinks, for a slot gate into the cache band between
+# the bank SRAMs. Legalised only after the gated subtrees below, a gate and the root buffer put
+# beside it were pushed to opposite sides of an SRAM, 270 um apart. Legalising here first lets
+# the root follow the gate's legal place.
+detailed_placement
+
 # Tree helpers
 proc loads {net} {
     set found {}
@@ -163,9 +169,7 @@ proc build_nodes {net nodes depth prefix} {
 # them, both widened by half until the root drives 8 or fewer. The root goes beside its gate,
 # since the gate's weak output cannot drive a long wire. The upper levels are sg13g2_buf_4, whose
 # small input keeps the root's net, up to 0.8 mm long, under the slew limit.
-# A compact subtree is rebuilt as well when the builder left its root more than 50 um from the
-# gate. Three slot gates had theirs 270 um away. At global route that wire put 1.3 ns of hold on
-# their flops, and one of them, the register that the port budgets counted from, 1.8 ns late.
+# A compact subtree is rebuilt as well when its root lies more than 50 um from the gate.
 set leaf_span [expr {120 * $dbu}]
 set root_reach [expr {50 * $dbu}]
 set rebuilt 0
