@@ -47,12 +47,6 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# The builder moves each clock gate toward its sinks, for a slot gate into the cache band between
-# the bank SRAMs. Legalised only after the gated subtrees below, a gate and the root buffer put
-# beside it were pushed to opposite sides of an SRAM, 270 um apart. Legalising here first lets
-# the root follow the gate's legal place.
-detailed_placement
-
 # Tree helpers
 proc loads {net} {
     set found {}
@@ -169,9 +163,7 @@ proc build_nodes {net nodes depth prefix} {
 # them, both widened by half until the root drives 8 or fewer. The root goes beside its gate,
 # since the gate's weak output cannot drive a long wire. The upper levels are sg13g2_buf_4, whose
 # small input keeps the root's net, up to 0.8 mm long, under the slew limit.
-# A compact subtree is rebuilt as well when its root lies more than 50 um from the gate.
 set leaf_span [expr {120 * $dbu}]
-set root_reach [expr {50 * $dbu}]
 set rebuilt 0
 set removed 0
 set kept {}
@@ -219,9 +211,7 @@ foreach gate [$block getInsts] {
         }
         lappend sinks {*}$leaf_items
     }
-    lassign [centre $gate] gate_x gate_y
-    lassign [centre $root] root_x root_y
-    if {$widest <= $leaf_span && abs($root_x - $gate_x) + abs($root_y - $gate_y) <= $root_reach} {
+    if {$widest <= $leaf_span} {
         continue
     }
     if {[llength $depths] != 1 || [lindex $depths 0] < 1} {
@@ -353,6 +343,32 @@ foreach port {clk reg_clk} {
 
 # Legalise the tree buffers
 detailed_placement
+
+# Clock gates beside their roots
+# The builder moves each clock gate toward its sinks, for some slot gates into the area of a bank
+# SRAM. The rebuild above puts the root on that place, and the legalisation pushed gate and root
+# to opposite sides of the SRAM, 270 um apart, a wire that the gate's weak output cannot drive.
+# Such a gate goes beside its root, where its clock and its sinks are.
+set moved_gates 0
+foreach gate [$block getInsts] {
+    if {![string match "sg13g2_*lgcp_*" [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated [output_net $gate]
+    if {$gated eq "NULL" || [llength [loads $gated]] != 1} {
+        continue
+    }
+    lassign [centre $gate] gate_x gate_y
+    lassign [centre [[lindex [loads $gated] 0] getInst]] root_x root_y
+    if {abs($root_x - $gate_x) + abs($root_y - $gate_y) > 50 * $dbu} {
+        $gate setLocation $root_x $root_y
+        incr moved_gates
+    }
+}
+if {$moved_gates} {
+    detailed_placement
+}
+puts "cts: $moved_gates clock gates moved beside their roots"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
