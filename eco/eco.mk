@@ -33,7 +33,8 @@ $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/closure
 # 6_final.odb while sign-off's equivalence and frozen checks read it, each into its own folder.
 ECO_BUILD ?= $(abspath build/flow_115)
 ECO_PERIOD := 8.6957
-ECO_ROUNDS ?= 1
+# The second round repairs what the first one's estimate of its new nets left on the extraction.
+ECO_ROUNDS ?= 2
 ECO_SIGNOFF_CONFIG ?= signoff/pahrump_warp_115.toml
 ECO_SIGNOFF ?= build/signoff
 ECO_SIGNOFF_JOBS ?= 4

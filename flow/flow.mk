@@ -120,9 +120,10 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route_eco.odb $(STAMPS)/final
 # Fill goes into the GDS alone, so every database, the 115 MHz round's start included, stays
 # unfilled.
 # Data nets with less than FILL_SLACK ns at the 115 MHz period keep a wider distance from fill
-# (2 um, and 6 um on Metal4 and Metal5), in both revisions.
+# (2 um, and 6 um on Metal4 and Metal5), in both revisions. At 0.5 ns the guarded nets took
+# Metal2 to 33.96%, under its 35% minimum.
 FILL_PERIOD ?= 8.6957
-FILL_SLACK ?= 0.5
+FILL_SLACK ?= 0.3
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(STAMPS)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) \
