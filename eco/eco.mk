@@ -33,8 +33,11 @@ $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/closure
 # 6_final.odb while sign-off's equivalence and frozen checks read it, each into its own folder.
 ECO_BUILD ?= $(abspath build/flow_115)
 ECO_PERIOD := 8.6957
-# The second round repairs what the first one's estimate of its new nets left on the extraction.
-ECO_ROUNDS ?= 2
+# The round repairs against a period 0.15 ns inside the 115 MHz one, because its estimate of the
+# nets it adds reads about 0.12 ns better than their extraction. A second round on a round's
+# result stops in repair_design (RSZ-0074, no tree from the global routes of a rerouted net).
+ECO_REPAIR_PERIOD ?= 8.5457
+ECO_ROUNDS ?= 1
 ECO_SIGNOFF_CONFIG ?= signoff/pahrump_warp_115.toml
 ECO_SIGNOFF ?= build/signoff
 ECO_SIGNOFF_JOBS ?= 4
@@ -46,11 +49,11 @@ eco_stamp_before = $(if $(filter 1,$(1)),$(STAMPS)/final $(STAMPS)/closure,$(ECO
 define eco_115_round
 $(ECO_STAMPS)/round$(1): $(call eco_stamp_before,$(1)) FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$$(call stamp,$$@,$(ECO_PERIOD) free=0,$(call eco_stamp_before,$(1)) $(ECO_SCRIPTS))
+	$$(call stamp,$$@,$(ECO_REPAIR_PERIOD) free=0,$(call eco_stamp_before,$(1)) $(ECO_SCRIPTS))
 
 $(ECO_BUILD)/round$(1).odb: $(call eco_start,$(1)) $(ECO_STAMPS)/round$(1)
 	@mkdir -p $(ECO_BUILD)/reports
-	ECO_FREE_CLOCKS=0 $(call eco_round,$(ECO_BUILD),$(ECO_PERIOD),$(call eco_start,$(1)),$$@,round$(1))
+	ECO_FREE_CLOCKS=0 $(call eco_round,$(ECO_BUILD),$(ECO_REPAIR_PERIOD),$(call eco_start,$(1)),$$@,round$(1))
 	cp $(ECO_BUILD)/round$(1).odb $(ECO_BUILD)/6_final.odb
 	cp $(ECO_BUILD)/round$(1).def $(ECO_BUILD)/6_final.def
 	cp $(ECO_BUILD)/round$(1).v $(ECO_BUILD)/6_final.v
