@@ -233,7 +233,7 @@ A metal-only change uses a spare like this:
    The flow's own repairs would add cells in Activ and cannot be used.
 #. Keep the fill rules: take out the fill that the new wires cross, and keep
    the clearances of the fill step: 0.5 um from any wire, 2 um from clock
-   wires and from data nets with less than 0.5 ns of slack at 115 MHz, and
+   wires and from data nets with less than 0.3 ns of slack at 115 MHz, and
    6 um from those data nets on Metal4 and Metal5 (:doc:`../spec`, Metal and
    active fill).
 

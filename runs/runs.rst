@@ -91,6 +91,18 @@ signoff-18 2e59f88 sign-off  +0.151 ns 0.000 ns  +0.030 ns 0        0   1,131,01
 signoff-19 2e59f88 sign-off  +0.025 ns 0.000 ns  +0.030 ns 0        0   1,131,070 :doc:`release_3`
 ft-13      2e59f88 fill time +0.117 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
 ft-14      2e59f88 fill time +0.004 ns 0.000 ns  +0.029 ns n/a      n/a n/a       :doc:`release_3`
+place-7    24928e7 placement +0.060 ns 0.000 ns  -0.347 ns not run  n/a 940,958   :doc:`release_4`
+cts-6      24928e7 tree      +0.011 ns 0.000 ns  +0.050 ns not run  n/a n/a       :doc:`release_4`
+grt-7      24928e7 gl. route -1.213 ns -3,836 ns -0.002 ns 0        n/a n/a       :doc:`release_4`
+cts-7      faa67d4 tree      +0.051 ns 0.000 ns  +0.049 ns not run  n/a n/a       :doc:`release_4`
+grt-8      faa67d4 gl. route -0.050 ns n/a       n/a       GRT-0116 n/a n/a       :doc:`release_4`
+cts-8      c3e3096 tree      +0.013 ns 0.000 ns  +0.050 ns not run  n/a n/a       :doc:`release_4`
+grt-9      c3e3096 gl. route +0.047 ns 0.000 ns  +0.013 ns 0        n/a n/a       :doc:`release_4`
+route-8    c3e3096 det.route n/a       n/a       n/a       0        0   n/a       :doc:`release_4`
+closure-5  c3e3096 ECO       +0.178 ns 0.000 ns  +0.034 ns 0        0   n/a       :doc:`release_4`
+eco115-4   c3e3096 ECO 115   -0.012 ns -0.012 ns +0.032 ns 0        0   n/a       :doc:`release_4`
+density-4  c3e3096 density   n/a       n/a       n/a       n/a      5   n/a       :doc:`release_4`
+density-5  c1a404f density   n/a       n/a       n/a       n/a      1   n/a       :doc:`release_4`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -156,6 +168,16 @@ Run release-3 is ``make signoff`` from a clean checkout of 2e59f88, release 1.2,
 sign-off runs signoff-18 (110 MHz) and signoff-19 (115 MHz) on the filled GDS and the bound with
 fill ft-13 and ft-14; its figures are the 110 MHz ones. A run started before it at 6fb6761 was
 stopped at detailed routing, once its global route had left the same two spare flops unfixed.
+
+Runs place-7 to grt-7 are record-4, the first layout run on the reset mends (24928e7), stopped
+in detailed routing: three clock gates lay 270 um from their subtrees' roots. Run cts-7 and
+grt-8 are record-6 (faa67d4), which failed the global-route stage on congestion after its
+repairs; record-5 (aed59b3) built cts-6's tree again and was stopped. Runs cts-8 onward are
+release-4, ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of c3e3096, continued in
+the same build at c1a404f and 1ea8c6b for the fill and the 115 MHz round (:doc:`release_4`);
+eco115-4 is its first 115 MHz round at 8.6957 ns, density-4 the 110 MHz density report that
+failed (four markers on Metal2 and Metal3 and TM2.c), and density-5 the same database refilled
+at 0.3 ns (TM2.c alone).
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)
