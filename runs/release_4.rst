@@ -97,8 +97,33 @@ Two parts failed, and the run was stopped at 20:20 while the 110 MHz sign-off ra
   estimate of the new nets read +0.104 ns.
 
 Commit c1a404f takes 0.3 ns and runs two 115 MHz rounds. ``make signoff
-SIGNOFF_RECORD=--record`` ran again in the same clone and build folder at c1a404f (20:31 to XX).
-The content stamps left every stage up to the first 115 MHz round as it was, so that run
-rebuilt both GDS steps, ran the second round and everything after it.
+SIGNOFF_RECORD=--record`` ran again in the same clone and build folder at c1a404f (20:31). The
+content stamps left every stage up to the first 115 MHz round as it was, so it rebuilt both GDS
+steps and ran the second round, which stopped in ``repair_design`` on the first round's result::
 
-XX
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place25789/X' and net
+   'net25789' at grid (104400, 1026000): found route to 7 pins, expected 8
+
+Commit 1ea8c6b runs one round again, now against 8.5457 ns, 0.15 ns inside the 115 MHz period,
+and ``make signoff SIGNOFF_RECORD=--record`` ran a third time in the same build (20:51). The
+round touched 196 instances (0.27%, no spare and no clock net changed) and reached -0.023 ns
+at 8.5457 ns on the extraction. Its record's start column (-0.101 ns) is the extraction of the
+earlier rounds at 8.6957 ns, because the round reuses a start measurement whose mark holds the
+database and the SDC but not the period.
+
+=================================== ============ ==================================================
+Step                                Finished     Result
+=================================== ============ ==================================================
+110 MHz GDS, fill at 0.3 ns         20:37        3,052 guarded nets
+110 MHz density report              21:00        DENSITY PASS, Metal2 35.23%, Metal3 35.51%
+115 MHz round                       21:36        196 instances, 0.27%, no spare or clock net changed
+110 MHz sign-off (signoff-20)       21:36        SIGNOFF PASS, 29 passed, ``--record``
+=================================== ============ ==================================================
+
+Signoff-20 gives setup +0.178 ns and hold +0.034 ns (release 1.2: +0.151 and +0.030 ns), cell
+area 1,146,989 um2, power 38.4 mW on the workload, the registers' clock skew 1.339 ns (0.980 ns),
+port-register skew 0.475 ns against the 0.5 ns limit (0.339 ns), worst clock slew 103 ps at
+typical (141 ps), static drop 0.211% on VDD, and 0 DRC violations with LVS passing.
+
+The 115 MHz equivalence and frozen checks, its GDS, its sign-off, the timing bound with fill
+and the own checks were still running when this record was written.

@@ -32,8 +32,11 @@ at the top left. Release 1.2 keeps Metal4 fill 6 um from the slow-path wires.
 **The RTL after release 1.2 carries three reset mends (24928e7): `STALL_COUNT` reads zero after a
 reset, `m_axi_rready` is low while the core is in reset, and `reg_ack` is a `reg_clk` register
 that the core reset reaches only through its synchronizer.** The layout of both revisions on the
-mended netlist (release 1.3, [runs/release_4.rst](runs/release_4.rst)) is not signed off yet, so
-the figures below are still those of release 1.2, built from the RTL before the mends.
+mended netlist (release 1.3, run release-4 at 1ea8c6b, [runs/release_4.rst](runs/release_4.rst))
+is not signed off yet: its 110 MHz revision gave SIGNOFF PASS (signoff-20, setup +0.178 ns, hold
++0.034 ns) and passed the density deck, while the 115 MHz sign-off, the bound with fill and the
+own checks were still running. The figures below are therefore still those of release 1.2, built
+from the RTL before the mends.
 
 **Release 1.2, the base with spare cells, is signed off on both revisions.** One `make signoff`
 from a clean checkout of commit 2e59f88 (run release-3) built both revisions with 103 spare-cell
