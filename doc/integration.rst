@@ -7,8 +7,8 @@ Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
 to the top level. Both revisions are signed off with their fill and spare
-cells in release 1.2 (run release-3 from a clean checkout of commit 2e59f88,
-sign-off runs signoff-18 for 110 MHz and signoff-19 for 115 MHz).
+cells in release 1.3 (run release-4 at commit 1ea8c6b, sign-off runs
+signoff-20 for 110 MHz and signoff-21 for 115 MHz).
 
 Pins and budgets
 ----------------
@@ -16,7 +16,7 @@ Pins and budgets
 Every port, its direction and its clock are listed in :doc:`interface`.
 Positions are pin centres from the die's lower left corner. They are read
 from the routed database of signoff-2 and the final 110 MHz database of
-closure-3, older runs with the pins that release 1.2 keeps, and each edge's
+closure-3, older runs with the pins that release 1.3 keeps, and each edge's
 range is the same in both. Sign-off's frozen check holds ports, pins and pin
 order between the two revisions.
 
@@ -70,8 +70,8 @@ Clock        Functional mode                    Shift mode   Mean insertion dela
 
 The insertion delays are the mean arrival at the registers in signoff-2, an
 older run on an earlier clock tree, and ``make report-clocks`` gives them for
-the final databases. In signoff-18 the registers at the ports lie within
-0.339 ns of the mean arrival. ``clk`` and ``reg_clk`` need no phase
+the final databases. In signoff-20 the registers at the ports lie within
+0.475 ns of the mean arrival. ``clk`` and ``reg_clk`` need no phase
 relation, since every register access crosses by a handshake.
 ``frame_start`` must come from the ``clk`` domain as a one-cycle pulse. In
 shift mode both clock ports carry the tester clock.
@@ -108,8 +108,8 @@ recompute the drop.
 The static drop may reach 3% of the 1.2 V supply on each rail, and the drops
 of the top level and the block add. The block takes 1% (12 mV), from
 the feed points to the cells, and leave 2% (24 mV) to the top level, from its
-supply to the feed points. Signoff-18 computed 0.133% on VDD and 0.114% on
-VSS for the workload (37.8 mW), and signoff-19 0.139% on VDD (39.4 mW), with
+supply to the feed points. Signoff-20 computed 0.211% on VDD and 0.128% on
+VSS for the workload (38.4 mW), and signoff-21 0.220% on VDD (40.0 mW), with
 ideal supplies at the feed points. Note that sign-off itself still
 holds the block to the whole 3%, so the 1% share is judged by reading its
 figure.
@@ -129,7 +129,7 @@ Chain  Clock       Flops   Ports
 ====== =========== ======= ===============================
 0 to 7 ``clk``     961 or  ``scan_in[0..7]``,
                    962     ``scan_out[0..7]``
-8      ``reg_clk`` 85      ``scan_in[8]``, ``scan_out[8]``
+8      ``reg_clk`` 82      ``scan_in[8]``, ``scan_out[8]``
 ====== =========== ======= ===============================
 
 The chains on ``clk`` include the 103 spare flops (see "Spare cells" below).
@@ -141,7 +141,7 @@ shift, the tester drives both clocks at 25 MHz, holds ``scan_en``,
 clock. The order of the flops in each chain is written by the scan check
 (``order.txt`` in its work folder). What has been checked is shift alone, a
 flush and two patterns through all nine chains in a zero-delay gate
-simulation of the final netlists of both revisions in release-3
+simulation of the final netlists of both revisions in release-4
 (:doc:`verification`). There is no capture cycle and no ATPG pattern yet.
 
 Host programming
@@ -183,8 +183,8 @@ Metal5 and TopMetal1, as plain boxes on the kit's filler datatype 22 in the
 top cell. It is made in the GDS step (``flow/fill.py``) from the kit's filler
 rules, and it brings every layer that the block owns within the kit's density
 limits over the die and in every 800 um window (:doc:`../runs/fill`). In
-release-3 the kit's density deck passed on both revisions, with Metal2 the
-closest to its 35% minimum (35.94% at 110 MHz and 35.98% at 115 MHz), and
+release-4 the kit's density deck passed on both revisions, with Metal2 the
+closest to its 35% minimum (35.23% at 110 MHz and 35.60% at 115 MHz), and
 both sign-off runs passed DRC and LVS on the filled GDS. The databases, the
 LEF, the netlist and the SPEF views have no fill.
 
@@ -196,7 +196,7 @@ Metal1:nofill to Metal5:nofill and TopMetal1:nofill), which the kit's fill
 scripts leave out. GatPoly has no mark, because GFil.i allows GatPoly:nofill
 of at most 400 x 400 um, so the top level's fill must keep GatPoly out of the
 block's outline by its own exclusion. The block has no GatPoly fill. Its
-GatPoly density meets the 15% minimum in release-3, and density-1, an older
+GatPoly density is 20.31% against the 15% minimum in release-4, and density-1, an older
 run without the spare cells, read 20.6%.
 
 Spare cells
@@ -255,8 +255,8 @@ may alter all of them. The recorded digests are in ``runs/base_digest_110.txt`` 
 ======== ========= ==================================================================
 Revision Instances Base digest
 ======== ========= ==================================================================
-110 MHz  185,139   ``a579e4c6553f1a47310c3918d65a1dae78037f5b60d9720cba3365fb83d63a0c``
-115 MHz  185,138   ``93554250bed9de803af9b5ebcc724b70ff160276726768dd6f6e7201bb9afd1d``
+110 MHz  185,463   ``6b92284644fb96daab61747b11c190e2da0c6ee8a4808a9b757335b856d06c0c``
+115 MHz  185,445   ``b6dcdb1d03fd57a73a224528709633e7b3bc0e3eac0d72001d0a3ab738f8764a``
 ======== ========= ==================================================================
 
 ``make base-digest check-base-digest`` (with ``REVISION=115`` for the faster revision) digests a
@@ -294,11 +294,10 @@ File                            Contents
 The SPEF of each corner is extracted from the unfilled database, so it does
 not include the fill. The fill adds capacitance to the block's wires, and the
 timing run with the fill as grounded metal bounds what that costs inside the
-block (:doc:`../runs/fill_timing`). In release-3 the 115 MHz revision has
-+0.004 ns of setup with the fill (ft-14) against +0.025 ns in sign-off
-(signoff-19), and the 110 MHz revision +0.117 ns (ft-13) against +0.151 ns
-(signoff-18). Hold is +0.029 ns with the fill on both revisions, against
-+0.030 ns in sign-off. In ft-5, an older run of release 1.1, the fill added at
+block (:doc:`../runs/fill_timing`). In release-4 the 115 MHz revision has
++0.024 ns of setup with the fill (ft-16) against +0.127 ns in sign-off
+(signoff-21), and the 110 MHz revision +0.129 ns (ft-15) against +0.178 ns
+(signoff-20). Hold with the fill is +0.044 ns at 110 MHz and +0.038 ns at 115 MHz. In ft-5, an older run of release 1.1, the fill added at
 most 9.0% capacitance to any clock net. A top level that times the block with
 these SPEF files should keep that bound as margin on the paths through the
 block's ports, or extract the block from its filled GDS with its own rules.
@@ -352,30 +351,29 @@ without detailed routing set ``VIEWS_PARASITICS=placement`` as well, because
 extraction stops on it. Views built that way have estimated parasitics and
 are not for hand-off.
 
-The views of both revisions in release 1.2 were built by run release-3 from
-its final databases, after its closure round (43 instances) and its 115 MHz
-round (17 instances).
+The views of both revisions in release 1.3 were built by run release-4 from
+its final databases, after its closure round (30 instances) and its 115 MHz
+round (196 instances).
 
 Open items
 ----------
 
 ``signoff/pending`` is empty, and every item that sign-off judges passes in
-the whole runs of both revisions on their filled GDS (signoff-18 and
-signoff-19, release 1.2). These items remain open:
+the whole runs of both revisions on their filled GDS (signoff-20 and
+signoff-21, release 1.3). These items remain open:
 
-* With its fill as grounded metal the 115 MHz revision keeps +0.004 ns of
-  setup (ft-14). Most of the delay that the fill adds to its worst paths lies
-  on Metal2 and Metal3, where a wider keep-out would take Metal2 under its
-  density minimum, and no ECO round has been run to widen the margin.
-  Floating fill, as a top level may extract it, couples less, and no
-  crosstalk analysis has been run. A top level whose own fill or extraction
-  of the block adds more than the bound should time the block from its
-  filled GDS.
+* Release 1.3 comes from a build that started clean at c3e3096 and was carried
+  on at c1a404f and 1ea8c6b, not from one clean run of 1ea8c6b.
+* Metal2 is 35.23% against its 35% minimum at 110 MHz, so a change that adds
+  guarded nets can take it under. Floating fill, as a top level may extract
+  it, couples less, and no crosstalk analysis has been run. A top level whose
+  own fill or extraction of the block adds more than the bound should time the
+  block from its filled GDS.
+* The registers at the ports lie within 0.475 ns of the mean clock arrival
+  against the 0.5 ns limit (signoff-20).
 * No metal-only change has been made on the spare cells, so cutting a tie,
   routing to a spare and the base digest of a changed layout have not been
   exercised.
-* The worst clock slew at the typical corner is 141 ps against the 150 ps
-  limit, at ``u_frame_sequencer.frame_src_base[24]`` (signoff-18).
 * The estimate at global route is 0.074 ns optimistic at the worst setup
   slack against extraction (corr-3 on route-6). It is off by more than the
   0.1 ns asked for on 3 of the 20 worst setup endpoints (up to 0.163 ns) and

@@ -784,8 +784,8 @@ every clock wire keeps fill 2.0 um away on its own layer (0.0078 fF/um a side,
 at most 10% with both sides filled) and 1.0 um away on the layers above and
 below, where a piece straight over the wire would add about as much again.
 The same wider distance is kept from every data net with less than 0.3 ns of
-setup slack at 8.6957 ns (``flow/fill_nets.tcl``, 3,052 nets at 110 MHz in
-release 1.3), so that the paths near the limit gain little. At 0.5 ns the guarded
+setup slack at 8.6957 ns (``flow/fill_nets.tcl``, 3,052 nets at 110 MHz and
+1,612 at 115 MHz in release 1.3), so that the paths near the limit gain little. At 0.5 ns the guarded
 nets (6,045 at 110 MHz) left Metal2 at 33.96%, under its minimum. On Metal4
 and Metal5, where these nets make their longest runs, fill keeps 6 um from them
 on their own layer and 3 um on the layers above and below. A net's slack is

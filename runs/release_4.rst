@@ -125,5 +125,42 @@ area 1,146,989 um2, power 38.4 mW on the workload, the registers' clock skew 1.3
 port-register skew 0.475 ns against the 0.5 ns limit (0.339 ns), worst clock slew 103 ps at
 typical (141 ps), static drop 0.211% on VDD, and 0 DRC violations with LVS passing.
 
-The 115 MHz equivalence and frozen checks, its GDS, its sign-off, the timing bound with fill
-and the own checks were still running when this record was written.
+The third run went on to the 115 MHz equivalence and frozen checks (pass), its GDS (1,612
+guarded nets), the decoder-loop report (+0.255 ns at 8.6957 ns, worst tile-cache path
++0.127 ns), the views of both revisions, the 115 MHz density report (DENSITY PASS, Metal2
+35.60%), the 115 MHz sign-off and the bound with fill::
+
+   SIGNOFF PASS pahrump_warp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pahrump_warp_115: 30 passed; not applicable: rebuilt, levels, faults, record
+   FILL TIMING PASS revision 110: setup +0.129 ns, hold +0.044 ns with fill, every mode and corner
+   FILL TIMING PASS revision 115: setup +0.024 ns, hold +0.038 ns with fill, every mode and corner
+
+================================ ==================== ==================== ====================
+Figure                           signoff-20, 110 MHz  signoff-21, 115 MHz  release 1.2 (18, 19)
+================================ ==================== ==================== ====================
+setup WNS, slow corner           +0.178 ns            +0.127 ns            +0.151, +0.025 ns
+hold WNS, fast corner            +0.034 ns            +0.030 ns            +0.030, +0.030 ns
+cell area                        1,146,989 um2        1,147,878 um2        1,131,010, 1,131,070
+timed endpoints                  33,041               33,041               33,051
+power on the workload            38.4 mW              40.0 mW              37.8, 39.4 mW
+registers' clock skew            1.339 ns             1.329 ns             0.980 ns
+port-register skew (0.5 ns)      0.475 ns             0.474 ns             0.339 ns
+worst clock slew at typical      103 ps               103 ps               141 ps
+static drop, VDD                 0.211%               0.220%               0.133%, 0.139%
+ECO instances                    n/a                  196, 0.25%           17, 0.022%
+================================ ==================== ==================== ====================
+
+Every sign-off figure was written to ``runs/signoff.csv`` with ``--record``, and the base digests
+of both revisions were recorded from this run's databases and filled GDS into
+``runs/base_digest_110.txt`` and ``runs/base_digest_115.txt`` (``make record-base-digest``).
+The own checks' digest comparison in this run therefore compares the run with itself, and no
+second build has been compared with the record yet. The registers' clock skew rose by 0.36 ns
+against release 1.2 and the port-register skew lies 25 ps inside its limit; neither was broken
+down. The 115 MHz equivalence check notes again that 3 of 25,174 compare points rest on random
+cycles. The own checks that had finished when this record was written passed, each with its
+bad input failing: scan shift on both final netlists (chains of 961 and 962 flops, 82 on
+``reg_clk``), four-state, start states, frozen layout, utilization and clock reports, and
+electromigration (grid 21.4% and 22.4% of the limit, clock nets 28.9%). The spare check passed
+on both revisions (``SPARES PASS 103 groups, 1957 spare cells, both revisions intact and
+equal``).
+

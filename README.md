@@ -10,14 +10,15 @@ clock, with a 115 MHz revision by timing ECO on the routed database.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final 110 MHz layout of release 1.2 (run release-3 at commit 2e59f88, drawn
-by the final stage, `flow/layout_image.py`): the four cache banks in two rows with the cache band
-between them, the code stores and the row buffer along the south edge. The 115 MHz revision
-differs from it in 17 cells.
+The picture is the final 110 MHz layout of release 1.3 (run release-4 at commit c3e3096, whose
+later commits change neither the layout nor the picture, drawn by the final stage,
+`flow/layout_image.py`): the four cache banks in two rows with the cache band between them, the
+code stores and the row buffer along the south edge. The 115 MHz revision differs from it in 196
+cells.
 
 ![Spare-cell groups](doc/images/spares.png)
 
-The 103 groups of spare cells over the same layout (run release-3, `make spare-image` with
+The 103 groups of spare cells over the same layout (run release-4, `make spare-image` with
 `flow/spare_image.py`), each drawn as a 24 um square, larger than the group itself.
 
 ![Fill on Metal4](doc/images/fill_metal4.png)
@@ -25,56 +26,48 @@ The 103 groups of spare cells over the same layout (run release-3, `make spare-i
 A 200 x 150 um window of release 1.1's filled 110 MHz GDS on Metal4 (x 900 to 1,100 um, y 700
 to 850 um; run release-2, drawn by `make fill-image` with `flow/fill_image.py`): wires grey, fill
 blue, clock wires red and slow-path wires yellow, which the fill kept 2 um from; an SRAM's pins
-at the top left. Release 1.2 keeps Metal4 fill 6 um from the slow-path wires.
+at the top left. Releases 1.2 and 1.3 keep Metal4 fill 6 um from the slow-path wires.
 
 ## Targets and results
 
-**The RTL after release 1.2 carries three reset mends (24928e7): `STALL_COUNT` reads zero after a
-reset, `m_axi_rready` is low while the core is in reset, and `reg_ack` is a `reg_clk` register
-that the core reset reaches only through its synchronizer.** The layout of both revisions on the
-mended netlist (release 1.3, run release-4 at 1ea8c6b, [runs/release_4.rst](runs/release_4.rst))
-is not signed off yet: its 110 MHz revision gave SIGNOFF PASS (signoff-20, setup +0.178 ns, hold
-+0.034 ns) and passed the density deck, while the 115 MHz sign-off, the bound with fill and the
-own checks were still running. The figures below are therefore still those of release 1.2, built
-from the RTL before the mends.
+**Release 1.3, the base with the reset mends, is signed off on both revisions.** Run release-4
+(`make signoff SIGNOFF_RECORD=--record`, started on a fresh clone of c3e3096 and continued in its
+build at c1a404f and 1ea8c6b, see below) built both revisions on the mended netlist and gave
+SIGNOFF PASS in both whole runs on the filled GDS: signoff-20 for the 110 MHz revision
+(`signoff/pahrump_warp.toml`) and signoff-21 for the 115 MHz revision
+(`signoff/pahrump_warp_115.toml`). The same run passed the kit's density deck on both revisions,
+the timing bound with fill, the electromigration checks and the spare check. The figures below
+are from signoff-20, signoff-21 and the other parts of release-4 unless the cell names another
+run. Releases 1.2, 1.1 and 1.0 are kept under Release below.
 
-**Release 1.2, the base with spare cells, is signed off on both revisions.** One `make signoff`
-from a clean checkout of commit 2e59f88 (run release-3) built both revisions with 103 spare-cell
-groups from synthesis to their filled GDS and gave SIGNOFF PASS in both whole runs on the filled
-GDS: signoff-18 for the 110 MHz revision (`signoff/pahrump_warp.toml`) and signoff-19 for the
-115 MHz revision (`signoff/pahrump_warp_115.toml`). The same run passed the kit's density deck on
-both revisions, the timing bound with fill, the electromigration checks, the spare check and
-the base digest against the recording run's. The figures below are from signoff-18, signoff-19
-and the other parts of release-3 unless the cell names another run. Releases 1.1 and 1.0 are
-kept under Release below.
-
-| Target | Requirement | 110 MHz (signoff-18) | 115 MHz (signoff-19) |
+| Target | Requirement | 110 MHz (signoff-20) | 115 MHz (signoff-21) |
 |---|---|---|---|
-| Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.151 ns, TNS 0 | +0.025 ns, TNS 0 |
-| Setup and hold with the fill | met, fill as grounded metal (own bound) | +0.117 ns, hold +0.029 ns | +0.004 ns, hold +0.029 ns (release 1.1: +0.021 ns) |
-| Hold | every mode and corner | +0.030 ns (fast corner) | +0.030 ns |
-| ECO size | at most 4% of the instances | n/a | 17 instances, 0.022%; no spare changed |
-| Frozen layout | RTL, macros, pins, grid, clock tree kept | n/a | sign-off's frozen and equivalence checks pass; `make check-frozen` (macros, Metal5 straps, supply wires on every layer) passes |
-| Spare cells | 1% to 3% of the standard cells, every cell within 150 um of each kind | 103 groups of 19 cells, 23,360 um2 (2.11% of the final standard cells), farthest cell 148.3 um from a tie-high, 147.1 um from a spare flop (`make check-spares`) | the same 1,957 cells, equal in master, place and ties |
+| Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.178 ns, TNS 0 | +0.127 ns, TNS 0 |
+| Setup and hold with the fill | met, fill as grounded metal (own bound) | setup +0.129 ns, hold +0.044 ns | setup +0.024 ns, hold +0.038 ns (release 1.2: +0.004 ns) |
+| Hold | every mode and corner | +0.034 ns (fast corner) | +0.030 ns |
+| ECO size | at most 4% of the instances | n/a | 196 instances, 0.27%; no spare changed |
+| Frozen layout | RTL, macros, pins, grid, clock tree kept | n/a | sign-off's frozen and equivalence checks pass |
+| Spare cells | 1% to 3% of the standard cells, every cell within 150 um of each kind | 103 groups of 19 cells, 23,360 um2, every standard cell within 150 um of each kind (`make check-spares`) | the same 1,957 cells, equal in master, place, orientation, status and ties |
 | Sustained rate | 0.95 pixels a cycle | 0.996 (996 a kilocycle; 939 on the steep keystone) | 0.996 (996; 939 steep), the bench at 8.6957 ns |
-| Size | about 32,000 cells (an estimate before any RTL) | 47,851 logic cells at the first synthesis, the planned size in `doc/spec.rst` (the tile cache's 64-slot table, fill queues and replay buffer are flip-flops; 32 slots would save 10% and miss the rate); 98,793 cells in sign-off's synthesis count | the same netlist |
-| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,811 um2), 56.63% at the floorplan with the spares, 55.91% without | the same |
-| Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 141 ps worst slew (`u_frame_sequencer.frame_src_base[24]`), fanout met, port skew 0.339 ns | 140 ps, pass |
-| SRAM outputs | 64 fF | worst 59.74 fF | pass |
-| Electrical | Liberty limits | no pin over (worst slew 0.534 ns on an SRAM data input, limit 0.595) | pass |
-| Static IR drop | 3% per rail | 0.133% VDD, 0.114% VSS | 0.139% VDD, pass |
+| Size | about 32,000 cells (an estimate before any RTL) | 47,851 logic cells at the first synthesis, the planned size in `doc/spec.rst` (the tile cache's 64-slot table, fill queues and replay buffer are flip-flops; 32 slots would save 10% and miss the rate); 47,811 logic cells and 99,506 in sign-off's synthesis count of the mended RTL | the same netlist |
+| Outline | fixed at freeze, at most 3,500,000 um2 | 2,118.72 x 1,644.30 um (3,483,811 um2), 56.80% at the floorplan with the spares, 56.08% without | the same |
+| Clock tree | 150 ps slew at typical, fanout 8, port registers within 0.5 ns of the mean | 103 ps worst slew (`spare_g101_sdfrbpq_1_0`), fanout met, port skew 0.475 ns | 103 ps, port skew 0.474 ns, pass |
+| SRAM outputs | 64 fF | worst 57.65 fF | worst 57.65 fF |
+| Electrical | Liberty limits | no pin over (worst slew 0.564 ns on an SRAM data input, limit 0.595) | pass |
+| Static IR drop | 3% per rail | 0.211% VDD, 0.128% VSS | 0.220% VDD, 0.133% VSS |
 | Routing, antennas | no short, open or rule fault | pass | pass |
 | DRC, LVS | clean, on the filled GDS | 0 violations of 862 KLayout rules, LVS pass | pass |
-| Density | the kit's global and window rules on the block's layers | every layer within its limits (`make report-density`), Metal2 closest at 35.94% against 35%; TopMetal2 is the top level's. Sign-off's density option is off in both configurations, since it is written for a filled chip and would hold the block to the TopMetal2 minimum | the same |
-| Electromigration | the LEF's average current-density limits | grid worst 23.6% of the limit (Metal1 rail), clock nets worst 25.4% at 115 MHz (`make check-em`) | grid 24.6%, clock 25.4% |
-| Power | recorded | 37.8 mW on the workload | 39.4 mW |
+| Density | the kit's global and window rules on the block's layers | every layer within its limits (`make report-density`), Metal2 closest at 35.23% against 35%; TopMetal2 is the top level's. Sign-off's density option is off in both configurations, since it is written for a filled chip and would hold the block to the TopMetal2 minimum | every layer within its limits, Metal2 35.60% |
+| Electromigration | the LEF's average current-density limits | grid worst 21.4% of the limit (Metal1 rail), clock nets worst 28.9% at 115 MHz (`make check-em`) | grid 22.4%, clock 28.9% |
+| Power | recorded | 38.4 mW on the workload | 40.0 mW |
 | Coverage | 90% of lines and branches | 99.36% and 98.98% | pass |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 70.0%; every survivor is killed by a unit bench or the long run (`doc/verification.rst`) | 96.7% and 70.0%, the same seven survivors |
-| DR-9 decoder loop | meets 115 MHz | n/a | +0.357 ns at 8.6957 ns, worst tile-cache path +0.025 ns (`make report-paths`) |
-| Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 961 or 962 flops with the 103 spare flops, and 85 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
+| DR-9 decoder loop | meets 115 MHz | n/a | +0.255 ns at 8.6957 ns, worst tile-cache path +0.127 ns (`make report-paths`) |
+| Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 961 or 962 flops with the 103 spare flops, and 82 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
 | No unknown control output after reset | four-state simulation on `rtl/` | pass (`make -C tests/xprop check`) | the same RTL |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: release 1.2 and its
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: release 1.3 and the
+runs before it in [runs/release_4.rst](runs/release_4.rst), release 1.2 and its
 recording run in [runs/release_3.rst](runs/release_3.rst), release 1.1 in
 [runs/release_2.rst](runs/release_2.rst), its fill in [runs/fill.rst](runs/fill.rst), the
 timing with fill in [runs/fill_timing.rst](runs/fill_timing.rst), electromigration in
@@ -86,8 +79,8 @@ its closure round, its sign-off and the 115 MHz round in
 [runs/estimate_correlation.rst](runs/estimate_correlation.rst), the first pass in
 [runs/first_full_pass.rst](runs/first_full_pass.rst). The run folders named here
 (`build/...`) are scratch and are not committed; `runs/signoff.csv` holds both runs' figures
-(written with `--record` by record-3's signoff-16 and signoff-17), and `runs/base_digest_110.txt`
-and `runs/base_digest_115.txt` the base digests that record-3 gave.
+(written with `--record` by release-4's signoff-20 and signoff-21), and `runs/base_digest_110.txt`
+and `runs/base_digest_115.txt` the base digests that release-4 gave.
 
 ## Status
 
@@ -126,10 +119,9 @@ Closed:
   level ([doc/integration.rst](doc/integration.rst), Fill).
 * Timing with the fill: `make report-fill-timing` extracts each revision with its fill as
   grounded metal, checks that the extraction sees it, and times both modes at both corners;
-  both revisions are met (release-3: 110 MHz setup +0.117 ns, 115 MHz +0.004 ns, hold +0.029 ns).
+  both revisions are met (release-4: 110 MHz setup +0.129 ns, hold +0.044 ns; 115 MHz setup +0.024 ns, hold +0.038 ns).
 * Electromigration: `make check-em` holds every VDD and VSS segment and via, and every clock
-  net at 115 MHz, to the LEF's average current-density limits; nothing is over (release-3:
-  worst 24.6% and 25.4%).
+  net at 115 MHz, to the LEF's average current-density limits; nothing is over (release-4: worst 22.4% and 28.9%).
 * The ECO stage's faults: the closure round holds every clock net through the antenna repair
   (release-2's round: no clock net to the second route), and its rounds follow content stamps.
 * Release 1.1: `make signoff` from a clean checkout of 952f72b (release-2), both revisions
@@ -150,24 +142,35 @@ Closed:
   hop through anything but buffers and delay cells.
 * Base digest: `make base-digest check-base-digest` (both revisions) gives each instance's
   master, place and orientation and the base layers of the filled GDS as SHA-256 digests;
-  release-3 gave record-3's digests, so the base repeats from committed files.
+  release-3 gave record-3's digests; release 1.3's digests are recorded from release-4.
 * Clock-skew sources and repair cells of each revision (`make report-skew-sources`).
 * `make signoff` runs the timing bound with fill after both sign-off runs, with their figures
   beside it.
+* The reset mends (24928e7): `STALL_COUNT` reads zero after a reset, `m_axi_rready` is low while
+  the core is in reset, and `reg_ack` changes only at `reg_clk` edges and agrees with what the
+  host sampled; each with a test in the top-level or `reg_bridge` bench that failed on release
+  1.2's RTL, and the interface's reset rules stated for the mended design.
+* Release 1.3: both revisions rebuilt on the mended netlist and SIGNOFF PASS on their filled GDS
+  (signoff-20, signoff-21, run release-4), with the clock gates beside their subtrees' roots
+  (c3e3096), the fill guard at 0.3 ns (c1a404f) and one 115 MHz round against 8.5457 ns (1ea8c6b).
 
 Open (`signoff/pending` is empty; these are the project's own):
 
-* The 115 MHz revision keeps +0.004 ns of setup with its fill as grounded metal (release-3),
-  thinner than release 1.1's +0.021 ns, because the rebuilt 115 MHz round left +0.025 ns against
-  +0.062 ns. The fill now keeps 6 um from the slow nets on Metal4 and Metal5, which took the
-  figure from -0.015 ns; the rest of the loss is on Metal2 and Metal3, where a wider keep-out
-  would take Metal2 under its density minimum ([runs/release_3.rst](runs/release_3.rst)). No
-  further ECO round was run. Floating fill, as a top level may extract it, couples less, and no
-  crosstalk analysis was run.
+* Release 1.3 was not built by one `make signoff` from a clean checkout of 1ea8c6b: run
+  release-4 started clean at c3e3096 and was carried on in the same build at c1a404f and 1ea8c6b,
+  where the content stamps redid only the stages whose inputs changed. Its base digests were
+  recorded from that run, so no second build has yet been compared with them.
+* The own checks of release-4 were still running when these figures were committed: the
+  density and fill-timing bad inputs, the skew-source reports and the digest checks of both
+  revisions were not yet read.
+* Margins that the new layout left thin: Metal2 density 35.23% against 35% at 110 MHz, and
+  the port registers' clock within 0.475 ns of the mean against 0.5 ns. The registers' clock
+  skew grew from 0.980 to 1.339 ns and was not broken down.
+* The 115 MHz round's record reads its start column from a measurement made at 8.6957 ns,
+  because its reuse mark does not hold the period; a second round on a round's result stops in
+  `repair_design` (RSZ-0074).
 * No metal-only change has been made on the spares yet, so their use (cutting a tie, routing to
   a spare, the base digest of the changed layout) has not been exercised.
-* The worst clock slew at typical is 141 ps against the 150 ps limit, at
-  `u_frame_sequencer.frame_src_base[24]` (91 ps in release 1.1).
 * The estimate at global route against extraction on the current flow (corr-3, route-6):
   0.074 ns optimistic at the worst setup slack, but more than the 0.1 ns asked for on 3 of the
   20 worst setup endpoints (up to 0.163 ns) and 8 of the 20 worst hold endpoints (up to
@@ -180,9 +183,49 @@ Open (`signoff/pending` is empty; these are the project's own):
 
 ## Release
 
+### Release 1.3
+
+Release 1.3 is commit 1ea8c6b and replaces release 1.2 for tape-out. It mends three faults in how
+the core reset meets the ports (24928e7): `STALL_COUNT` read 1 after every core reset,
+`m_axi_rready` was high while the core was in reset, and `reg_ack` fell between `reg_clk` edges on
+`rst_n` while the register bridge recorded from a separate sample whether the host had seen it.
+Each mend has a test that failed on release 1.2's RTL ([runs/release_4.rst](runs/release_4.rst)).
+The netlist change was built as a new layout of the 110 MHz revision and a new 115 MHz round,
+not as a metal-only change on the spares, so the base digests were recorded again.
+
+| Revision | Configuration | Sign-off run | Verdict | Density | Fill timing | Base digest |
+|---|---|---|---|---|---|---|
+| 110 MHz | `signoff/pahrump_warp.toml` | signoff-20 | SIGNOFF PASS (29 passed, `--record`) | DENSITY PASS | setup +0.129 ns, hold +0.044 ns | `6b922846...`, recorded from this run |
+| 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-21 | SIGNOFF PASS (30 passed, `--record`) | DENSITY PASS | setup +0.024 ns, hold +0.038 ns (release 1.2: +0.004 ns) | `b6dcdb1d...`, recorded from this run |
+
+Run release-4 started as `make signoff SIGNOFF_RECORD=--record` on a fresh clone of c3e3096 with
+an empty build folder. Its 110 MHz density report failed (Metal2 33.96%) and its 115 MHz round
+left -0.012 ns, so commits c1a404f (fill guard at 0.3 ns) and 1ea8c6b (one 115 MHz round against
+8.5457 ns) followed, and `make signoff SIGNOFF_RECORD=--record` ran again in the same clone and
+build folder at each of them. The content stamps kept every stage whose inputs had not changed,
+so the final figures come from stages that a clean build of 1ea8c6b runs with the same scripts
+and settings, but no whole `make signoff` from a clean checkout of 1ea8c6b has been run. The
+recorded figures are in `runs/signoff.csv` and the base digests in `runs/base_digest_110.txt` and
+`runs/base_digest_115.txt`. Changes since release 1.2:
+
+* RTL: `stream_out` resets its stall register to ready, a flop that the core reset clears gates
+  `m_axi_rready`, and `reg_ack` is the `reg_clk` register `ack_q`, which the core reset reaches
+  only through its two-flop synchronizer. The register side's asynchronous copy of the core
+  reset and `shown_q` are gone, so the `reg_clk` chain has 82 flops.
+* The clock-tree stage moves a clock gate that lies more than 50 um from its subtree's root beside
+  the root (c3e3096). The tree builder had moved three slot gates into an SRAM's area, and the
+  legalisation left them 270 um from their roots.
+* Fill keeps 2 um (6 um on Metal4 and Metal5) from data nets under 0.3 ns of slack at 115 MHz,
+  where release 1.2 took 0.5 ns, because the new layout's guarded nets left Metal2 under its
+  minimum.
+* The 115 MHz round repairs against 8.5457 ns, 0.15 ns inside the period, in one round.
+* Macros and their places, pins, outline, power grid, blockages and the spare plan are those of
+  release 1.2. No ECO script or patch of release 1.2 went out of use: the closure and 115 MHz
+  rounds run the same stage, and no metal-only change was made.
+
 ### Release 1.2
 
-Release 1.2 is commit 2e59f88 and replaces release 1.1 for tape-out. Run release-3 (`make
+Release 1.2 is commit 2e59f88, the tape-out release until release 1.3, built from the RTL before the reset mends. Run release-3 (`make
 signoff` on a fresh clone of it with an empty build folder, 166 minutes) built both revisions
 with the spare cells to their filled GDS, the decoder-loop report, the views with their spare
 lists, the density report of each, ran the whole sign-off of each on its filled GDS, then the
