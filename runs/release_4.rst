@@ -30,8 +30,8 @@ can disagree with the host      reaches ``ack_q`` only through ``core_up``      
 =============================== =============================================== ==========================================
 
 The first two failures were taken from Verilator builds of the top-level bench on the release 1.2
-RTL, the second with only the ``m_axi_rready`` mend applied so that the bench reached the
-register read. An acknowledge can now rise at the first or second ``reg_clk`` edge after
+RTL, the ``STALL_COUNT`` one with only the ``m_axi_rready`` mend applied, so that the bench got
+past the ``m_axi_rready`` check to the register read. An acknowledge can now rise at the first or second ``reg_clk`` edge after
 ``rst_n`` falls, for an access that the core performed before the reset, and is low from the
 third. The benches judge a core reset during an access by whether the host saw the acknowledge
 before the reset ended, and hold ``reg_ack`` to those edges.
@@ -157,10 +157,12 @@ The own checks' digest comparison in this run therefore compares the run with it
 second build has been compared with the record yet. The registers' clock skew rose by 0.36 ns
 against release 1.2 and the port-register skew lies 25 ps inside its limit; neither was broken
 down. The 115 MHz equivalence check notes again that 3 of 25,174 compare points rest on random
-cycles. The own checks that had finished when this record was written passed, each with its
-bad input failing: scan shift on both final netlists (chains of 961 and 962 flops, 82 on
+cycles. The third ``make signoff`` ended at 22:53 with exit status 0: every own check passed,
+each with its bad input failing, among them scan shift on both final netlists (chains of 961 and 962 flops, 82 on
 ``reg_clk``), four-state, start states, frozen layout, utilization and clock reports, and
 electromigration (grid 21.4% and 22.4% of the limit, clock nets 28.9%). The spare check passed
 on both revisions (``SPARES PASS 103 groups, 1957 spare cells, both revisions intact and
-equal``).
+equal``), the density and fill-timing reports failed on their bad inputs, and the skew-source
+report splits the 110 MHz skew of 1.339 ns into 0.852 ns of spread in the ungated tree and
+0.486 ns of gated registers after its latest register.
 

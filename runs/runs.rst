@@ -103,6 +103,12 @@ closure-5  c3e3096 ECO       +0.178 ns 0.000 ns  +0.034 ns 0        0   n/a     
 eco115-4   c3e3096 ECO 115   -0.012 ns -0.012 ns +0.032 ns 0        0   n/a       :doc:`release_4`
 density-4  c3e3096 density   n/a       n/a       n/a       n/a      5   n/a       :doc:`release_4`
 density-5  c1a404f density   n/a       n/a       n/a       n/a      1   n/a       :doc:`release_4`
+eco115-5   1ea8c6b ECO 115   +0.127 ns 0.000 ns  +0.030 ns 0        0   n/a       :doc:`release_4`
+release-4  1ea8c6b release   +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,989 :doc:`release_4`
+signoff-20 c1a404f sign-off  +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,989 :doc:`release_4`
+signoff-21 1ea8c6b sign-off  +0.127 ns 0.000 ns  +0.030 ns 0        0   1,147,878 :doc:`release_4`
+ft-15      1ea8c6b fill time +0.129 ns 0.000 ns  +0.044 ns n/a      n/a n/a       :doc:`release_4`
+ft-16      1ea8c6b fill time +0.024 ns 0.000 ns  +0.038 ns n/a      n/a n/a       :doc:`release_4`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -175,7 +181,8 @@ grt-8 are record-6 (faa67d4), which failed the global-route stage on congestion 
 repairs; record-5 (aed59b3) built cts-6's tree again and was stopped. Runs cts-8 onward are
 release-4, ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of c3e3096, continued in
 the same build at c1a404f and 1ea8c6b for the fill and the 115 MHz round (:doc:`release_4`);
-eco115-4 is its first 115 MHz round at 8.6957 ns, density-4 the 110 MHz density report that
+eco115-4 is its first 115 MHz round at 8.6957 ns and eco115-5 the round against 8.5457 ns (sign-off's
+figure at 8.6957 ns), density-4 the 110 MHz density report that
 failed (four markers on Metal2 and Metal3 and TM2.c), and density-5 the same database refilled
 at 0.3 ns (TM2.c alone).
 

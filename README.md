@@ -160,9 +160,6 @@ Open (`signoff/pending` is empty; these are the project's own):
   release-4 started clean at c3e3096 and was carried on in the same build at c1a404f and 1ea8c6b,
   where the content stamps redid only the stages whose inputs changed. Its base digests were
   recorded from that run, so no second build has yet been compared with them.
-* The own checks of release-4 were still running when these figures were committed: the
-  density and fill-timing bad inputs, the skew-source reports and the digest checks of both
-  revisions were not yet read.
 * Margins that the new layout left thin: Metal2 density 35.23% against 35% at 110 MHz, and
   the port registers' clock within 0.475 ns of the mean against 0.5 ns. The registers' clock
   skew grew from 0.980 to 1.339 ns and was not broken down.
@@ -338,14 +335,14 @@ protocol models. The PDK is IHP SG13G2 at `$PDK_ROOT`.
 | `make report-fill-timing` | Setup and hold of a revision with its fill as grounded metal, beside the same extraction without fill (about 5 minutes at 4 threads) |
 | `make check-em` | Electromigration of the supply grid from sign-off's IR currents, and of the clock nets at 115 MHz |
 | `make own-checks` | Scan shift, four-state and start-state simulations, frozen layout, utilization and clock reports, electromigration of both revisions, and the failing inputs of these and of the density and fill-timing reports |
-| `make signoff` | Both revisions from a clean checkout to their filled GDS, the decoder-loop report, their views, the density report of each, both whole sign-off runs, then the timing bound with fill of each beside sign-off's figures, and the own checks with electromigration, the spare check and the base digest (166 minutes in release-3; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` for a new base) |
+| `make signoff` | Both revisions from a clean checkout to their filled GDS, the decoder-loop report, their views, the density report of each, both whole sign-off runs, then the timing bound with fill of each beside sign-off's figures, and the own checks with electromigration, the spare check and the base digest (166 minutes in release-3, the last run from one clean checkout; the flow pinned at 10 threads, the 115 MHz round at 8, each sign-off run at 7 jobs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` for a new base) |
 | `make fill-image` | Picture of one window of the filled 110 MHz GDS on one layer (`FILL_IMAGE_LAYER`, `FILL_IMAGE_WINDOW` in um) into `build/flow/filled_LAYER.png`; reads the GDS as it is and builds nothing |
 | `make spare-plan` | Places the spare-cell groups on the floorplan's free rows and writes `flow/spare_groups.txt` |
 | `make check-spares` | The spare groups of both final databases: places, cells, ties, scan hops, reach of each kind, and the two revisions against each other (`check-spares-bad` for its failing inputs) |
 | `make base-digest check-base-digest` | Digest of a revision's base (instances and the base layers of the filled GDS) and its comparison with `runs/base_digest_REVISION.txt` (`REVISION=115` for that revision) |
 | `make report-skew-sources` | Where the registers' clock skew comes from, the SRAM clock pins, and the count and area of hold and delay cells (`REVISION=115` for that revision) |
 | `make spare-image` | Picture of the spare groups over the final 110 MHz layout into `build/flow/spares.png` |
-| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs, 12.1 minutes at 5cd2e89, 10 minutes at 6584bab and at 75c8d16 beside a release run, 8 minutes at 9a1ed77; all passed) |
+| `make ci` | Tests, coverage, the flow through placement, early sign-off and the floorplan check, as CI runs it (`.ci/run` from a clean checkout with an empty HOME: 10.1 minutes at 8 threads at 2b885f8, 15.9 minutes at a87d444 beside two sign-off runs, 12.7 minutes at 1c8a438, 11.8 minutes at d60222a beside the flow of a release run, 13.1 minutes at 7f690d2 beside two global-route runs, 12.1 minutes at 5cd2e89, 10 minutes at 6584bab and at 75c8d16 beside a release run, 8 minutes at 9a1ed77, 11 minutes at 9bd66ef beside a release run; all passed) |
 | `make model` | The Murphi models of the cache protocol |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
