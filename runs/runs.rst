@@ -105,7 +105,7 @@ density-4  c3e3096 density   n/a       n/a       n/a       n/a      5   n/a     
 density-5  c1a404f density   n/a       n/a       n/a       n/a      1   n/a       :doc:`release_4`
 eco115-5   1ea8c6b ECO 115   +0.127 ns 0.000 ns  +0.030 ns 0        0   n/a       :doc:`release_4`
 release-4  1ea8c6b release   +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,989 :doc:`release_4`
-signoff-20 c1a404f sign-off  +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,989 :doc:`release_4`
+signoff-20 1ea8c6b sign-off  +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,989 :doc:`release_4`
 signoff-21 1ea8c6b sign-off  +0.127 ns 0.000 ns  +0.030 ns 0        0   1,147,878 :doc:`release_4`
 ft-15      1ea8c6b fill time +0.129 ns 0.000 ns  +0.044 ns n/a      n/a n/a       :doc:`release_4`
 ft-16      1ea8c6b fill time +0.024 ns 0.000 ns  +0.038 ns n/a      n/a n/a       :doc:`release_4`
