@@ -6,9 +6,11 @@ Pahrump-warp is a flat hard block of 2,118.72 x 1,644.30 um (core 2,058.24 x
 Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
-to the top level. Both revisions are signed off with their fill and spare
-cells in release 1.3 (run release-4 at commit 1ea8c6b, sign-off runs
-signoff-20 for 110 MHz and signoff-21 for 115 MHz).
+to the top level. Release 1.3 is not signed off yet: no ``make signoff``
+from a clean checkout of it has been run. Both revisions with their fill and
+spare cells gave SIGNOFF PASS in run release-4 at commit 1ea8c6b (sign-off
+runs signoff-20 for 110 MHz and signoff-21 for 115 MHz), a build that started
+clean at an earlier commit and was carried on in the same build folder.
 
 Pins and budgets
 ----------------
@@ -362,8 +364,8 @@ Open items
 the whole runs of both revisions on their filled GDS (signoff-20 and
 signoff-21, release 1.3). These items remain open:
 
-* Release 1.3 comes from a build that started clean at c3e3096 and was carried
-  on at c1a404f and 1ea8c6b, not from one clean run of 1ea8c6b.
+* Release 1.3 is not signed off: it comes from a build that started clean at
+  c3e3096 and was carried on at c1a404f and 1ea8c6b, not from one clean run.
 * Metal2 is 35.23% against its 35% minimum at 110 MHz, so a change that adds
   guarded nets can take it under. Floating fill, as a top level may extract
   it, couples less, and no crosstalk analysis has been run. A top level whose

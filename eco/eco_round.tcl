@@ -19,10 +19,13 @@ proc measure {odb folder} {
     set ::env(MEASURE_ODB) $odb
     set ::env(MEASURE_DIR) $folder
     file mkdir $folder
-    # A folder measured from a database of the same content is kept (a round run again).
+    # A folder measured from a database of the same content, under the same constraints and at
+    # the same period, is kept (a round run again). The period is part of the mark, since the
+    # figures are slacks against it.
     set sum [lindex [exec md5sum $odb] 0]
     set mark $folder/measured.md5
-    if {[file exists $mark] && [string trim [read_file $mark]] eq "$sum [file tail $::env(FLOW_SDC)] [exec md5sum $::env(FLOW_SDC)]"} {
+    set key "$sum period=$::env(PERIOD) [file tail $::env(FLOW_SDC)] [exec md5sum $::env(FLOW_SDC)]"
+    if {[file exists $mark] && [string trim [read_file $mark]] eq $key} {
         puts "eco: [file tail $odb] measured before, figures of $folder kept"
         return
     }
@@ -49,7 +52,7 @@ proc measure {odb folder} {
         error "eco: measurement failed, see [join $failed {, }]"
     }
     set channel [open $mark w]
-    puts $channel "$sum [file tail $::env(FLOW_SDC)] [exec md5sum $::env(FLOW_SDC)]"
+    puts $channel $key
     close $channel
 }
 

@@ -30,15 +30,17 @@ at the top left. Releases 1.2 and 1.3 keep Metal4 fill 6 um from the slow-path w
 
 ## Targets and results
 
-**Release 1.3, the base with the reset mends, is signed off on both revisions.** Run release-4
+**Release 1.3, the base with the reset mends, is not signed off yet.** The requirements sign a
+design off on one `make signoff` from a clean checkout that gives SIGNOFF PASS at every level with
+the project's own scripts passing, and no such run of release 1.3 has been made. Run release-4
 (`make signoff SIGNOFF_RECORD=--record`, started on a fresh clone of c3e3096 and continued in its
 build at c1a404f and 1ea8c6b, see below) built both revisions on the mended netlist and gave
 SIGNOFF PASS in both whole runs on the filled GDS: signoff-20 for the 110 MHz revision
 (`signoff/pahrump_warp.toml`) and signoff-21 for the 115 MHz revision
-(`signoff/pahrump_warp_115.toml`). The same run passed the kit's density deck on both revisions,
-the timing bound with fill, the electromigration checks and the spare check. The figures below
-are from signoff-20, signoff-21 and the other parts of release-4 unless the cell names another
-run. Releases 1.2, 1.1 and 1.0 are kept under Release below.
+(`signoff/pahrump_warp_115.toml`), and passed the kit's density deck on both revisions, the
+timing bound with fill, the electromigration checks and the spare check. The figures below are
+from signoff-20, signoff-21 and the other parts of release-4 unless the cell names another run.
+Releases 1.2, 1.1 and 1.0 are kept under Release below.
 
 | Target | Requirement | 110 MHz (signoff-20) | 115 MHz (signoff-21) |
 |---|---|---|---|
@@ -111,8 +113,7 @@ Closed:
 * Release 1.0: `make signoff` from a clean checkout of commit f54fc18 (release-1).
 * Fill and density: `flow/fill.py` fills Activ, Metal1 to Metal5 and TopMetal1 in the GDS step
   that both revisions share, from the kit's filler rules, and keeps 2 um from clock wires and
-  from data nets under 0.5 ns of slack at 115 MHz (6 um on Metal4 and Metal5 since release
-  1.2), and 0.5 um from other wires; every database, LEF, netlist and SPEF stays
+  from data nets under 0.3 ns of slack at 115 MHz (6 um on Metal4 and Metal5), and 0.5 um from other wires; every database, LEF, netlist and SPEF stays
   unfilled. The kit's density deck passes on every layer that the block owns on both revisions
   (`make report-density`, one reports folder each, failing on any marker of the block's layers
   and seen to fail on the GDS without fill). The GDS carries the kit's nofill marks for the top
@@ -150,22 +151,23 @@ Closed:
   the core is in reset, and `reg_ack` changes only at `reg_clk` edges and agrees with what the
   host sampled; each with a test in the top-level or `reg_bridge` bench that failed on release
   1.2's RTL, and the interface's reset rules stated for the mended design.
-* Release 1.3: both revisions rebuilt on the mended netlist and SIGNOFF PASS on their filled GDS
-  (signoff-20, signoff-21, run release-4), with the clock gates beside their subtrees' roots
-  (c3e3096), the fill guard at 0.3 ns (c1a404f) and one 115 MHz round against 8.5457 ns (1ea8c6b).
 
 Open (`signoff/pending` is empty; these are the project's own):
 
-* Release 1.3 was not built by one `make signoff` from a clean checkout of 1ea8c6b: run
+* Release 1.3 is not signed off: it has not been built by one `make signoff` from a clean
+  checkout. Both revisions were rebuilt on the mended netlist and gave SIGNOFF PASS on their
+  filled GDS (signoff-20, signoff-21) in run release-4, with the clock gates beside their
+  subtrees' roots (c3e3096), the fill guard at 0.3 ns (c1a404f) and one 115 MHz round against
+  8.5457 ns (1ea8c6b); but run
   release-4 started clean at c3e3096 and was carried on in the same build at c1a404f and 1ea8c6b,
   where the content stamps redid only the stages whose inputs changed. Its base digests were
   recorded from that run, so no second build has yet been compared with them.
 * Margins that the new layout left thin: Metal2 density 35.23% against 35% at 110 MHz, and
   the port registers' clock within 0.475 ns of the mean against 0.5 ns. The registers' clock
   skew grew from 0.980 to 1.339 ns and was not broken down.
-* The 115 MHz round's record reads its start column from a measurement made at 8.6957 ns,
-  because its reuse mark does not hold the period; a second round on a round's result stops in
-  `repair_design` (RSZ-0074).
+* The 115 MHz round's record in release-4 read its start column from a measurement made at
+  8.6957 ns; the reuse mark of a measurement now holds the period, so a clean build measures
+  at 8.5457 ns. A second round on a round's result stops in `repair_design` (RSZ-0074).
 * No metal-only change has been made on the spares yet, so their use (cutting a tie, routing to
   a spare, the base digest of the changed layout) has not been exercised.
 * The estimate at global route against extraction on the current flow (corr-3, route-6):
@@ -182,7 +184,7 @@ Open (`signoff/pending` is empty; these are the project's own):
 
 ### Release 1.3
 
-Release 1.3 is commit 1ea8c6b and replaces release 1.2 for tape-out. It mends three faults in how
+Release 1.3 is commit 1ea8c6b; it replaces release 1.2 for tape-out once it is signed off. It mends three faults in how
 the core reset meets the ports (24928e7): `STALL_COUNT` read 1 after every core reset,
 `m_axi_rready` was high while the core was in reset, and `reg_ack` fell between `reg_clk` edges on
 `rst_n` while the register bridge recorded from a separate sample whether the host had seen it.
