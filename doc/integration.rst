@@ -88,9 +88,10 @@ register host. Both resets are active low, may assert at any time without a
 clock, and are released through a synchronizer in their own domain. Each
 must be held low for at least 200 ns with both clocks running, which is 22
 periods of ``clk`` and 10 of ``reg_clk``. The register port does not
-acknowledge while either side is in reset, and an access may start in the
-first ``reg_clk`` cycle after a reset ends (:doc:`interface`, resets). In
-shift mode the tester holds both resets high.
+acknowledge while ``reg_rst_n`` is low, and stops acknowledging after
+``rst_n`` falls as :doc:`interface` (resets) gives. An access may start in
+the first ``reg_clk`` cycle after a reset ends. In shift mode the tester
+holds both resets high.
 
 Supply
 ------
@@ -109,7 +110,7 @@ recompute the drop.
 
 The static drop may reach 3% of the 1.2 V supply on each rail, and the drops
 of the top level and the block add. The block takes 1% (12 mV), from
-the feed points to the cells, and leave 2% (24 mV) to the top level, from its
+the feed points to the cells, and leaves 2% (24 mV) to the top level, from its
 supply to the feed points. Signoff-20 computed 0.211% on VDD and 0.128% on
 VSS for the workload (38.4 mW), and signoff-21 0.220% on VDD (40.0 mW), with
 ideal supplies at the feed points. Note that sign-off itself still

@@ -208,8 +208,9 @@ Event                           Outcome
                                 again), the frame in progress ends without further output,
                                 outstanding bursts are forgotten, ``m_axis_tvalid``,
                                 ``m_axi_arvalid`` and ``m_axi_rready`` low. The register
-                                side stays up and stops acknowledging within three
-                                ``reg_clk`` edges.
+                                side stays up and stops acknowledging by the third
+                                ``reg_clk`` edge after ``rst_n`` falls, or the fourth when
+                                the fall meets its synchronizer's sampling window.
 ``reg_rst_n`` alone             The register side returns to idle with ``reg_ack`` low. The
                                 core, its registers and any frame in progress are untouched.
 both together                   Both of the above.

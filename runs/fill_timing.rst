@@ -140,7 +140,7 @@ On the base with spare cells
 ----------------------------
 
 Release 1.2's new 115 MHz round left +0.025 ns, and the fill of release 1.1 took it to
--0.015 ns (ft-7). The fill now keeps every data net under 0.5 ns of slack at 115 MHz, not only
-each endpoint's worst path, and keeps Metal4 and Metal5 fill 6 um from them (3 um on the layers
-above and below), which gives +0.004 ns (ft-11). The trials and the cause are in
-:doc:`release_3`.
+-0.015 ns (ft-7). Release 1.2's fill kept every data net under 0.5 ns of slack at 115 MHz, not
+only each endpoint's worst path, and kept Metal4 and Metal5 fill 6 um from them (3 um on the
+layers above and below), which gave +0.004 ns (ft-11). The trials and the cause are in
+:doc:`release_3`. Release 1.3 guards the data nets under 0.3 ns (:doc:`release_4`).

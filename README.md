@@ -113,8 +113,8 @@ Closed:
 * Release 1.0: `make signoff` from a clean checkout of commit f54fc18 (release-1).
 * Fill and density: `flow/fill.py` fills Activ, Metal1 to Metal5 and TopMetal1 in the GDS step
   that both revisions share, from the kit's filler rules, and keeps 2 um from clock wires and
-  from data nets under 0.3 ns of slack at 115 MHz (6 um on Metal4 and Metal5), and 0.5 um from other wires; every database, LEF, netlist and SPEF stays
-  unfilled. The kit's density deck passes on every layer that the block owns on both revisions
+  from data nets under 0.3 ns of slack at 115 MHz (6 um on Metal4 and Metal5), and 0.5 um
+  from other wires; every database, LEF, netlist and SPEF stays unfilled. The kit's density deck passes on every layer that the block owns on both revisions
   (`make report-density`, one reports folder each, failing on any marker of the block's layers
   and seen to fail on the GDS without fill). The GDS carries the kit's nofill marks for the top
   level ([doc/integration.rst](doc/integration.rst), Fill).
