@@ -6,11 +6,10 @@ Pahrump-warp is a flat hard block of 2,118.72 x 1,644.30 um (core 2,058.24 x
 Metal5, has its signal pins at the die edge on Metal2 (north and south) and
 Metal3 (east and west), and its supply pins on TopMetal1. Its LEF obstructs
 Metal1 to TopMetal1 over the whole outline. TopMetal2 over the block belongs
-to the top level. Release 1.3 is not signed off yet: no ``make signoff``
-from a clean checkout of it has been run. Both revisions with their fill and
-spare cells gave SIGNOFF PASS in run release-4 at commit 1ea8c6b (sign-off
-runs signoff-20 for 110 MHz and signoff-21 for 115 MHz), a build that started
-clean at an earlier commit and was carried on in the same build folder.
+to the top level. Both revisions are signed off with their fill and spare
+cells in release 1.3: run release-5, ``make signoff`` from a clean checkout
+of commit b7b89b3, gave SIGNOFF PASS in sign-off runs signoff-22 for 110 MHz
+and signoff-23 for 115 MHz, and every own check passed.
 
 Pins and budgets
 ----------------
@@ -62,17 +61,22 @@ Clocks
 ===========  ================================= ============ =====================
 Clock        Functional mode                    Shift mode   Mean insertion delay
 ===========  ================================= ============ =====================
-``clk``      110 MHz (9.0909 ns), 115 MHz in    25 MHz       2.54 ns slow,
-             the ECO revision (8.6957 ns)                    1.60 ns typical,
-                                                             1.08 ns fast
+``clk``      110 MHz (9.0909 ns), 115 MHz in    25 MHz       2.74 ns slow,
+             the ECO revision (8.6957 ns)                    1.76 ns typical,
+                                                             1.21 ns fast
 ``reg_clk``  50 MHz, asynchronous to ``clk``    25 MHz       0.47 ns slow,
-                                                             0.30 ns typical,
-                                                             0.20 ns fast
+                                                             0.31 ns typical,
+                                                             0.21 ns fast
 ===========  ================================= ============ =====================
 
-The insertion delays are the mean arrival at the registers in signoff-2, an
-older run on an earlier clock tree, and ``make report-clocks`` gives them for
-the final databases. In signoff-20 the registers at the ports lie within
+The insertion delays are the mean clock arrival at the registers of release
+1.3's final databases, as sign-off extracts and times them in both modes:
+signoff-22 for the 110 MHz revision and signoff-23 for the 115 MHz revision
+give the same figures to 0.01 ns (``clk`` 2.737 and 2.736 ns slow, 1.764 and
+1.763 ns typical, 1.214 ns fast in both; ``reg_clk`` 0.474, 0.305 and
+0.211 ns in both). ``make report-clocks`` reports the arrivals at the
+registers and SRAM clock pins of a final database, on the placement estimate
+unless SPEF files are given (``CLOCK_SPEFS``). In signoff-22 the registers at the ports lie within
 0.475 ns of the mean arrival. ``clk`` and ``reg_clk`` need no phase
 relation, since every register access crosses by a handshake.
 ``frame_start`` must come from the ``clk`` domain as a one-cycle pulse. In
@@ -112,7 +116,7 @@ The static drop may reach 3% of the 1.2 V supply on each rail, and the drops
 of the top level and the block add. The block takes 1% (12 mV), from
 the feed points to the cells, and leaves 2% (24 mV) to the top level, from its
 supply to the feed points. Signoff-20 computed 0.211% on VDD and 0.128% on
-VSS for the workload (38.4 mW), and signoff-21 0.220% on VDD (40.0 mW), with
+VSS for the workload (38.4 mW), and signoff-23 0.220% on VDD (40.0 mW), with
 ideal supplies at the feed points. Note that sign-off itself still
 holds the block to the whole 3%, so the 1% share is judged by reading its
 figure.
@@ -144,7 +148,7 @@ shift, the tester drives both clocks at 25 MHz, holds ``scan_en``,
 clock. The order of the flops in each chain is written by the scan check
 (``order.txt`` in its work folder). What has been checked is shift alone, a
 flush and two patterns through all nine chains in a zero-delay gate
-simulation of the final netlists of both revisions in release-4
+simulation of the final netlists of both revisions in release-5
 (:doc:`verification`). There is no capture cycle and no ATPG pattern yet.
 
 Host programming
@@ -186,7 +190,7 @@ Metal5 and TopMetal1, as plain boxes on the kit's filler datatype 22 in the
 top cell. It is made in the GDS step (``flow/fill.py``) from the kit's filler
 rules, and it brings every layer that the block owns within the kit's density
 limits over the die and in every 800 um window (:doc:`../runs/fill`). In
-release-4 the kit's density deck passed on both revisions, with Metal2 the
+release-5 the kit's density deck passed on both revisions, with Metal2 the
 closest to its 35% minimum (35.23% at 110 MHz and 35.60% at 115 MHz), and
 both sign-off runs passed DRC and LVS on the filled GDS. The databases, the
 LEF, the netlist and the SPEF views have no fill.
@@ -199,7 +203,7 @@ Metal1:nofill to Metal5:nofill and TopMetal1:nofill), which the kit's fill
 scripts leave out. GatPoly has no mark, because GFil.i allows GatPoly:nofill
 of at most 400 x 400 um, so the top level's fill must keep GatPoly out of the
 block's outline by its own exclusion. The block has no GatPoly fill. Its
-GatPoly density is 20.31% against the 15% minimum in release-4, and density-1, an older
+GatPoly density is 20.31% against the 15% minimum in release-5, and density-1, an older
 run without the spare cells, read 20.6%.
 
 Spare cells
@@ -297,10 +301,11 @@ File                            Contents
 The SPEF of each corner is extracted from the unfilled database, so it does
 not include the fill. The fill adds capacitance to the block's wires, and the
 timing run with the fill as grounded metal bounds what that costs inside the
-block (:doc:`../runs/fill_timing`). In release-4 the 115 MHz revision has
-+0.024 ns of setup with the fill (ft-16) against +0.127 ns in sign-off
-(signoff-21), and the 110 MHz revision +0.129 ns (ft-15) against +0.178 ns
-(signoff-20). Hold with the fill is +0.044 ns at 110 MHz and +0.038 ns at 115 MHz. In ft-5, an older run of release 1.1, the fill added at
+block (:doc:`../runs/fill_timing`). In release-5 the 115 MHz revision has
++0.024 ns of setup with the fill (ft-18) against +0.127 ns in sign-off
+(signoff-23), and the 110 MHz revision +0.129 ns (ft-17) against +0.178 ns
+(signoff-22). Hold with the fill is +0.044 ns at 110 MHz and +0.038 ns at
+115 MHz. In ft-5, an older run of release 1.1, the fill added at
 most 9.0% capacitance to any clock net. A top level that times the block with
 these SPEF files should keep that bound as margin on the paths through the
 block's ports, or extract the block from its filled GDS with its own rules.
@@ -354,7 +359,7 @@ without detailed routing set ``VIEWS_PARASITICS=placement`` as well, because
 extraction stops on it. Views built that way have estimated parasitics and
 are not for hand-off.
 
-The views of both revisions in release 1.3 were built by run release-4 from
+The views of both revisions in release 1.3 were built by run release-5 from
 its final databases, after its closure round (30 instances) and its 115 MHz
 round (196 instances).
 
@@ -362,18 +367,16 @@ Open items
 ----------
 
 ``signoff/pending`` is empty, and every item that sign-off judges passes in
-the whole runs of both revisions on their filled GDS (signoff-20 and
-signoff-21, release 1.3). These items remain open:
+the whole runs of both revisions on their filled GDS (signoff-22 and
+signoff-23, release 1.3). These items remain open:
 
-* Release 1.3 is not signed off: it comes from a build that started clean at
-  c3e3096 and was carried on at c1a404f and 1ea8c6b, not from one clean run.
 * Metal2 is 35.23% against its 35% minimum at 110 MHz, so a change that adds
   guarded nets can take it under. Floating fill, as a top level may extract
   it, couples less, and no crosstalk analysis has been run. A top level whose
   own fill or extraction of the block adds more than the bound should time the
   block from its filled GDS.
 * The registers at the ports lie within 0.475 ns of the mean clock arrival
-  against the 0.5 ns limit (signoff-20).
+  against the 0.5 ns limit (signoff-22).
 * No metal-only change has been made on the spare cells, so cutting a tie,
   routing to a spare and the base digest of a changed layout have not been
   exercised.

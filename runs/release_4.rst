@@ -153,8 +153,8 @@ ECO instances                    n/a                  196, 0.25%           17, 0
 Every sign-off figure was written to ``runs/signoff.csv`` with ``--record``, and the base digests
 of both revisions were recorded from this run's databases and filled GDS into
 ``runs/base_digest_110.txt`` and ``runs/base_digest_115.txt`` (``make record-base-digest``).
-The own checks' digest comparison in this run therefore compares the run with itself, and no
-second build has been compared with the record yet. The registers' clock skew rose by 0.36 ns
+The own checks' digest comparison in this run therefore compares the run with itself; run
+release-5 is the second build held to the record (:doc:`release_5`). The registers' clock skew rose by 0.36 ns
 against release 1.2 and the port-register skew lies 25 ps inside its limit; neither was broken
 down. The 115 MHz equivalence check notes again that 3 of 25,174 compare points rest on random
 cycles. The third ``make signoff`` ended at 22:53 with exit status 0: every own check passed,

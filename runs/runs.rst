@@ -109,6 +109,11 @@ signoff-20 1ea8c6b sign-off  +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,98
 signoff-21 1ea8c6b sign-off  +0.127 ns 0.000 ns  +0.030 ns 0        0   1,147,878 :doc:`release_4`
 ft-15      1ea8c6b fill time +0.129 ns 0.000 ns  +0.044 ns n/a      n/a n/a       :doc:`release_4`
 ft-16      1ea8c6b fill time +0.024 ns 0.000 ns  +0.038 ns n/a      n/a n/a       :doc:`release_4`
+release-5  b7b89b3 release   +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,989 :doc:`release_5`
+signoff-22 b7b89b3 sign-off  +0.178 ns 0.000 ns  +0.034 ns 0        0   1,146,989 :doc:`release_5`
+signoff-23 b7b89b3 sign-off  +0.127 ns 0.000 ns  +0.030 ns 0        0   1,147,878 :doc:`release_5`
+ft-17      b7b89b3 fill time +0.129 ns 0.000 ns  +0.044 ns n/a      n/a n/a       :doc:`release_5`
+ft-18      b7b89b3 fill time +0.024 ns 0.000 ns  +0.038 ns n/a      n/a n/a       :doc:`release_5`
 ========== ======= ========= ========= ========= ========= ======== === ========= =======================
 
 Run cts-1 gives the core clock's paths. Its worst path overall, -0.281 ns,
@@ -185,6 +190,10 @@ eco115-4 is its first 115 MHz round at 8.6957 ns and eco115-5 the round against 
 figure at 8.6957 ns), density-4 the 110 MHz density report that
 failed (four markers on Metal2 and Metal3 and TM2.c), and density-5 the same database refilled
 at 0.3 ns (TM2.c alone).
+Run release-5 is ``make signoff`` from a clean checkout of b7b89b3, release 1.3, with the whole
+sign-off runs signoff-22 (110 MHz) and signoff-23 (115 MHz) on the filled GDS and the bound with
+fill ft-17 and ft-18; it built the final databases of release-4 again byte for byte and matched its
+recorded figures and base digests (:doc:`release_5`).
 
 Run place-1 is the flow of b4e70bf without its setup repair line. Run
 place-3 placed the same netlist against the 115 MHz period (``PERIOD=8.6957``)

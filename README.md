@@ -10,16 +10,16 @@ clock, with a 115 MHz revision by timing ECO on the routed database.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final 110 MHz layout of release 1.3 (run release-4 at commit c3e3096, whose
-later commits change neither the layout nor the picture, drawn by the final stage,
-`flow/layout_image.py`): the four cache banks in two rows with the cache band between them, the
+The picture is the final 110 MHz layout of release 1.3 (run release-5 at commit b7b89b3, drawn
+by the final stage, `flow/layout_image.py`): the four cache banks in two rows with the cache band between them, the
 code stores and the row buffer along the south edge. The 115 MHz revision differs from it in 196
 cells.
 
 ![Spare-cell groups](doc/images/spares.png)
 
-The 103 groups of spare cells over the same layout (run release-4, `make spare-image` with
-`flow/spare_image.py`), each drawn as a 24 um square, larger than the group itself.
+The 103 groups of spare cells over the same layout (drawn from run release-4's database, which
+release-5 built again byte for byte, by `make spare-image` with `flow/spare_image.py`), each
+drawn as a 24 um square, larger than the group itself.
 
 ![Fill on Metal4](doc/images/fill_metal4.png)
 
@@ -30,24 +30,22 @@ at the top left. Releases 1.2 and 1.3 keep Metal4 fill 6 um from the slow-path w
 
 ## Targets and results
 
-**Release 1.3, the base with the reset mends, is not signed off yet.** The requirements sign a
-design off on one `make signoff` from a clean checkout that gives SIGNOFF PASS at every level with
-the project's own scripts passing, and no such run of release 1.3 has been made. Run release-4
-(`make signoff SIGNOFF_RECORD=--record`, started on a fresh clone of c3e3096 and continued in its
-build at c1a404f and 1ea8c6b, see below) built both revisions on the mended netlist and gave
-SIGNOFF PASS in both whole runs on the filled GDS: signoff-20 for the 110 MHz revision
-(`signoff/pahrump_warp.toml`) and signoff-21 for the 115 MHz revision
-(`signoff/pahrump_warp_115.toml`), and passed the kit's density deck on both revisions, the
-timing bound with fill, the electromigration checks and the spare check. The figures below are
-from signoff-20, signoff-21 and the other parts of release-4 unless the cell names another run.
-Releases 1.2, 1.1 and 1.0 are kept under Release below.
+**Release 1.3, the base with the reset mends, is signed off on both revisions.** Run release-5,
+`make signoff` on a fresh clone of commit b7b89b3 with an empty build folder (226 minutes),
+built both revisions to their filled GDS and gave SIGNOFF PASS in both whole runs: signoff-22
+for the 110 MHz revision (`signoff/pahrump_warp.toml`) and signoff-23 for the 115 MHz revision
+(`signoff/pahrump_warp_115.toml`). Every own check of the run passed, each beside its bad input:
+the kit's density deck on both revisions, the timing bound with fill, electromigration, the spare
+check, scan shift, four-state and start states, and the base digests of both revisions against
+the recorded ones. The figures below are from release-5 and its sign-off runs unless the cell
+names another run. Releases 1.2, 1.1 and 1.0 are kept under Release below.
 
-| Target | Requirement | 110 MHz (signoff-20) | 115 MHz (signoff-21) |
+| Target | Requirement | 110 MHz (signoff-22) | 115 MHz (signoff-23) |
 |---|---|---|---|
 | Core clock, setup | slow corner 1.08 V 125 C, extracted, both modes | +0.178 ns, TNS 0 | +0.127 ns, TNS 0 |
 | Setup and hold with the fill | met, fill as grounded metal (own bound) | setup +0.129 ns, hold +0.044 ns | setup +0.024 ns, hold +0.038 ns (release 1.2: +0.004 ns) |
 | Hold | every mode and corner | +0.034 ns (fast corner) | +0.030 ns |
-| ECO size | at most 4% of the instances | n/a | 196 instances, 0.27%; no spare changed |
+| ECO size | at most 4% of the instances | n/a | 196 instances, 0.25% in sign-off's count; no spare changed |
 | Frozen layout | RTL, macros, pins, grid, clock tree kept | n/a | sign-off's frozen and equivalence checks pass |
 | Spare cells | 1% to 3% of the standard cells, every cell within 150 um of each kind | 103 groups of 19 cells, 23,360 um2, every standard cell within 150 um of each kind (`make check-spares`) | the same 1,957 cells, equal in master, place, orientation, status and ties |
 | Sustained rate | 0.95 pixels a cycle | 0.996 (996 a kilocycle; 939 on the steep keystone) | 0.996 (996; 939 steep), the bench at 8.6957 ns |
@@ -68,8 +66,9 @@ Releases 1.2, 1.1 and 1.0 are kept under Release below.
 | Scan | 8 chains on clk, 1 on reg_clk, shift in simulation | 8 x 961 or 962 flops with the 103 spare flops, and 82 on reg_clk, all shift (`make -C tests/scan check` on the final netlist) | the same on the 115 MHz netlist |
 | No unknown control output after reset | four-state simulation on `rtl/` | pass (`make -C tests/xprop check`) | the same RTL |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: release 1.3 and the
-runs before it in [runs/release_4.rst](runs/release_4.rst), release 1.2 and its
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record: release 1.3 in
+[runs/release_5.rst](runs/release_5.rst) and the runs before it in
+[runs/release_4.rst](runs/release_4.rst), release 1.2 and its
 recording run in [runs/release_3.rst](runs/release_3.rst), release 1.1 in
 [runs/release_2.rst](runs/release_2.rst), its fill in [runs/fill.rst](runs/fill.rst), the
 timing with fill in [runs/fill_timing.rst](runs/fill_timing.rst), electromigration in
@@ -81,8 +80,9 @@ its closure round, its sign-off and the 115 MHz round in
 [runs/estimate_correlation.rst](runs/estimate_correlation.rst), the first pass in
 [runs/first_full_pass.rst](runs/first_full_pass.rst). The run folders named here
 (`build/...`) are scratch and are not committed; `runs/signoff.csv` holds both runs' figures
-(written with `--record` by release-4's signoff-20 and signoff-21), and `runs/base_digest_110.txt`
-and `runs/base_digest_115.txt` the base digests that release-4 gave.
+(written with `--record` by release-4's signoff-20 and signoff-21, and matched by release-5's
+signoff-22 and signoff-23), and `runs/base_digest_110.txt` and `runs/base_digest_115.txt` the
+base digests that release-4 gave and release-5 matched.
 
 ## Status
 
@@ -120,9 +120,10 @@ Closed:
   level ([doc/integration.rst](doc/integration.rst), Fill).
 * Timing with the fill: `make report-fill-timing` extracts each revision with its fill as
   grounded metal, checks that the extraction sees it, and times both modes at both corners;
-  both revisions are met (release-4: 110 MHz setup +0.129 ns, hold +0.044 ns; 115 MHz setup +0.024 ns, hold +0.038 ns).
+  both revisions are met (release-5: 110 MHz setup +0.129 ns, hold +0.044 ns; 115 MHz setup
+  +0.024 ns, hold +0.038 ns).
 * Electromigration: `make check-em` holds every VDD and VSS segment and via, and every clock
-  net at 115 MHz, to the LEF's average current-density limits; nothing is over (release-4: worst 22.4% and 28.9%).
+  net at 115 MHz, to the LEF's average current-density limits; nothing is over (release-5: worst 22.4% and 28.9%).
 * The ECO stage's faults: the closure round holds every clock net through the antenna repair
   (release-2's round: no clock net to the second route), and its rounds follow content stamps.
 * Release 1.1: `make signoff` from a clean checkout of 952f72b (release-2), both revisions
@@ -143,7 +144,8 @@ Closed:
   hop through anything but buffers and delay cells.
 * Base digest: `make base-digest check-base-digest` (both revisions) gives each instance's
   master, place and orientation and the base layers of the filled GDS as SHA-256 digests;
-  release-3 gave record-3's digests; release 1.3's digests are recorded from release-4.
+  release-3 gave record-3's digests; release 1.3's digests were recorded from release-4, and
+  release-5, a second build from a clean checkout, matched them on both revisions.
 * Clock-skew sources and repair cells of each revision (`make report-skew-sources`).
 * `make signoff` runs the timing bound with fill after both sign-off runs, with their figures
   beside it.
@@ -151,23 +153,22 @@ Closed:
   the core is in reset, and `reg_ack` changes only at `reg_clk` edges and agrees with what the
   host sampled; each with a test in the top-level or `reg_bridge` bench that failed on release
   1.2's RTL, and the interface's reset rules stated for the mended design.
+* Release 1.3: `make signoff` from a clean checkout of b7b89b3 (release-5), both revisions
+  SIGNOFF PASS on their filled GDS (signoff-22, signoff-23) and every own check passing, the base
+  digests equal to those recorded from release-4. The clock gates stand beside their subtrees'
+  roots (c3e3096), the fill guard is 0.3 ns (c1a404f), the 115 MHz round repairs against
+  8.5457 ns in one round (1ea8c6b), and an ECO measurement is reused only at the period it was
+  made at (b7b89b3).
 
 Open (`signoff/pending` is empty; these are the project's own):
 
-* Release 1.3 is not signed off: it has not been built by one `make signoff` from a clean
-  checkout. Both revisions were rebuilt on the mended netlist and gave SIGNOFF PASS on their
-  filled GDS (signoff-20, signoff-21) in run release-4, with the clock gates beside their
-  subtrees' roots (c3e3096), the fill guard at 0.3 ns (c1a404f) and one 115 MHz round against
-  8.5457 ns (1ea8c6b); but run
-  release-4 started clean at c3e3096 and was carried on in the same build at c1a404f and 1ea8c6b,
-  where the content stamps redid only the stages whose inputs changed. Its base digests were
-  recorded from that run, so no second build has yet been compared with them.
 * Margins that the new layout left thin: Metal2 density 35.23% against 35% at 110 MHz, and
-  the port registers' clock within 0.475 ns of the mean against 0.5 ns. The registers' clock
-  skew grew from 0.980 to 1.339 ns and was not broken down.
-* The 115 MHz round's record in release-4 read its start column from a measurement made at
-  8.6957 ns; the reuse mark of a measurement now holds the period, so a clean build measures
-  at 8.5457 ns. A second round on a round's result stops in `repair_design` (RSZ-0074).
+  the port registers' clock within 0.475 ns of the mean against 0.5 ns (signoff-22). The
+  registers' clock skew is 1.339 ns, against 0.980 ns in release 1.2; the skew-source report
+  splits it into spread in the ungated tree and gated registers, but the growth was not traced
+  to its cause.
+* A second 115 MHz round on a round's result stops in `repair_design` (RSZ-0074), so the
+  revision has one round.
 * No metal-only change has been made on the spares yet, so their use (cutting a tie, routing to
   a spare, the base digest of the changed layout) has not been exercised.
 * The estimate at global route against extraction on the current flow (corr-3, route-6):
@@ -184,7 +185,7 @@ Open (`signoff/pending` is empty; these are the project's own):
 
 ### Release 1.3
 
-Release 1.3 is commit 1ea8c6b; it replaces release 1.2 for tape-out once it is signed off. It mends three faults in how
+Release 1.3 is commit b7b89b3 and replaces release 1.2 for tape-out. It mends three faults in how
 the core reset meets the ports (24928e7): `STALL_COUNT` read 1 after every core reset,
 `m_axi_rready` was high while the core was in reset, and `reg_ack` fell between `reg_clk` edges on
 `rst_n` while the register bridge recorded from a separate sample whether the host had seen it.
@@ -192,32 +193,30 @@ Each mend has a test that failed on release 1.2's RTL ([runs/release_4.rst](runs
 The netlist change was built as a new layout of the 110 MHz revision and a new 115 MHz round,
 not as a metal-only change on the spares, so the base digests were recorded again.
 
+Run release-5 is `make signoff` on a fresh clone of b7b89b3 with an empty build folder, without
+`--record`, so that each sign-off run compared its figures with `runs/signoff.csv` and the own
+checks compared the base digests with the recorded ones ([runs/release_5.rst](runs/release_5.rst)):
+
 | Revision | Configuration | Sign-off run | Verdict | Density | Fill timing | Base digest |
 |---|---|---|---|---|---|---|
-| 110 MHz | `signoff/pahrump_warp.toml` | signoff-20 | SIGNOFF PASS (29 passed, `--record`) | DENSITY PASS | setup +0.129 ns, hold +0.044 ns | `6b922846...`, recorded from this run |
-| 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-21 | SIGNOFF PASS (30 passed, `--record`) | DENSITY PASS | setup +0.024 ns, hold +0.038 ns (release 1.2: +0.004 ns) | `b6dcdb1d...`, recorded from this run |
+| 110 MHz | `signoff/pahrump_warp.toml` | signoff-22 | SIGNOFF PASS (30 passed) | DENSITY PASS | setup +0.129 ns, hold +0.044 ns | `6b922846...`, equal to the record |
+| 115 MHz | `signoff/pahrump_warp_115.toml` | signoff-23 | SIGNOFF PASS (31 passed) | DENSITY PASS | setup +0.024 ns, hold +0.038 ns | `b6dcdb1d...`, equal to the record |
 
-Run release-4 started as `make signoff SIGNOFF_RECORD=--record` on a fresh clone of c3e3096 with
-an empty build folder. Its 110 MHz density report failed (Metal2 33.96%) and its 115 MHz round
-left -0.012 ns, so commits c1a404f (fill guard at 0.3 ns) and 1ea8c6b (one 115 MHz round against
-8.5457 ns) followed, and `make signoff SIGNOFF_RECORD=--record` ran again in the same clone and
-build folder at each of them. The content stamps kept every stage whose inputs had not changed,
-so the final figures come from stages that a clean build of 1ea8c6b runs with the same scripts
-and settings, but no whole `make signoff` from a clean checkout of 1ea8c6b has been run. The
-recorded figures are in `runs/signoff.csv` and the base digests in `runs/base_digest_110.txt` and
-`runs/base_digest_115.txt`. Changes since release 1.2:
+The figures in `runs/signoff.csv` and the base digests in `runs/base_digest_110.txt` and
+`runs/base_digest_115.txt` were written by run release-4 ([runs/release_4.rst](runs/release_4.rst)),
+and release-5 built the same final databases byte for byte. Changes since release 1.2:
 
 * RTL: `stream_out` resets its stall register to ready, a flop that the core reset clears gates
   `m_axi_rready`, and `reg_ack` is the `reg_clk` register `ack_q`, which the core reset reaches
   only through its two-flop synchronizer. The register side's asynchronous copy of the core
   reset and `shown_q` are gone, so the `reg_clk` chain has 82 flops.
 * The clock-tree stage moves a clock gate that lies more than 50 um from its subtree's root beside
-  the root (c3e3096). The tree builder had moved three slot gates into an SRAM's area, and the
-  legalisation left them 270 um from their roots.
-* Fill keeps 2 um (6 um on Metal4 and Metal5) from data nets under 0.3 ns of slack at 115 MHz,
-  where release 1.2 took 0.5 ns, because the new layout's guarded nets left Metal2 under its
-  minimum.
-* The 115 MHz round repairs against 8.5457 ns, 0.15 ns inside the period, in one round.
+  the root (c3e3096).
+* Fill keeps 2 um (6 um on Metal4 and Metal5) from data nets under 0.3 ns of slack at 115 MHz
+  (c1a404f).
+* The 115 MHz round repairs against 8.5457 ns, 0.15 ns inside the period, in one round (1ea8c6b).
+* The ECO round reuses a measurement only when it was made from the same database, constraints
+  and period (b7b89b3).
 * Macros and their places, pins, outline, power grid, blockages and the spare plan are those of
   release 1.2. No ECO script or patch of release 1.2 went out of use: the closure and 115 MHz
   rounds run the same stage, and no metal-only change was made.
