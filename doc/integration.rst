@@ -76,9 +76,9 @@ give the same figures to 0.01 ns (``clk`` 2.737 and 2.736 ns slow, 1.764 and
 1.763 ns typical, 1.214 ns fast in both; ``reg_clk`` 0.474, 0.305 and
 0.211 ns in both). ``make report-clocks`` reports the arrivals at the
 registers and SRAM clock pins of a final database, on the placement estimate
-unless SPEF files are given (``CLOCK_SPEFS``). In signoff-22 the registers at the ports lie within
-0.475 ns of the mean arrival. ``clk`` and ``reg_clk`` need no phase
-relation, since every register access crosses by a handshake.
+unless SPEF files are given (``CLOCK_SPEFS``). In signoff-22 the registers at
+the ports lie within 0.475 ns of the mean arrival. ``clk`` and ``reg_clk``
+need no phase relation, since every register access crosses by a handshake.
 ``frame_start`` must come from the ``clk`` domain as a one-cycle pulse. In
 shift mode both clock ports carry the tester clock.
 
