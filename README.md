@@ -128,11 +128,13 @@ Closed:
   (release-2's round: no clock net to the second route), and its rounds follow content stamps.
 * Release 1.1: `make signoff` from a clean checkout of 952f72b (release-2), both revisions
   SIGNOFF PASS on their filled GDS (signoff-14, signoff-15).
-* `grt.odb` repeats from build to build: the global-route stage runs its repairs and the
-  antenna repair on one thread, whose incremental pin-access updates otherwise ordered access
-  points and their lists of pins differently in each build. Two builds gave byte-identical
-  `grt.odb` files, and the route stage on it the `route.odb` of both releases (grt-det-3,
-  [runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)).
+* The global-route stage repeats from build to build: it runs its repairs and the antenna
+  repair on one thread, whose incremental pin-access updates otherwise ordered access points and
+  their lists of pins differently in each build. Two builds gave byte-identical `grt.odb` files,
+  and the route stage on it the `route.odb` of both releases (grt-det-3,
+  [runs/eco_stage_faults.rst](runs/eco_stage_faults.rst)). Release-5's `grt.odb` differed from
+  release-4's in 28 bytes of the file, with the same instances, nets, pins and route guides, and
+  the detailed route on it wrote the same `route_main.odb` ([runs/release_5.rst](runs/release_5.rst)).
 * Release 1.2: `make signoff` from a clean checkout of 2e59f88 (release-3), both revisions
   SIGNOFF PASS on their filled GDS with the spare cells in (signoff-18, signoff-19), after the
   recording run record-3 wrote `runs/signoff.csv` and the base digests.
